@@ -8,7 +8,7 @@ CONFIG := signoff/che.toml
 .PHONY: all model-test cases bench mutants coverage function early check-floorplan \
 	check-floorplan-selftest xcheck ci signoff clean
 
-all: final
+all: final views
 
 # reference model
 model-test:
@@ -52,9 +52,11 @@ check-floorplan-selftest: place
 
 ci: model-test function xcheck own-checks-selftest early check-floorplan check-floorplan-selftest
 
-# whole sign-off on the routed design, and the project's own checks
-signoff: final xcheck own-checks
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/che
+# Whole sign-off on the routed design, and the project's own checks. Both run whatever the
+# other gives, and the target fails if either failed.
+signoff: final bumps xcheck
+	status=0; $(SIGNOFF) run $(CONFIG) -j $(CHE_NUM_CORES) --out build/signoff/che || status=1; \
+		$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 clean:
 	rm -rf build/flow build/signoff build/views build/checks

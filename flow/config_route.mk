@@ -20,7 +20,10 @@ export CHE_HOLD_REPAIR_ITERATIONS = 1500
 export PRE_GLOBAL_ROUTE_TCL = $(CHE_FLOW)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CHE_FLOW)/route_repair.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
-export CHE_SCAN_HOLD_BUFFER = BUFx2_ASAP7_75t_L
+# Scan-input delay cell and its delay at the fast corner. The platform bars the hold buffers
+# from the resizer; they are placed by flow/scan_hold.tcl alone.
+export CHE_SCAN_HOLD_BUFFER = HB4xp67_ASAP7_75t_L
+export CHE_SCAN_HOLD_DELAY_PS = 28
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -16,9 +16,31 @@ CHE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CHE_WORK) \
 	NUM_CORES=$(CHE_NUM_CORES) DONT_USE_CELLS='$(CHE_DONT_USE)'
 
-.PHONY: synth floorplan place
+# Stages run again when the content of their inputs changes, not their dates: each stage's
+# stamp holds its inputs' checksums and is rewritten only when they differ, so that a fresh
+# checkout over an old build folder redoes nothing that is still current.
+CHE_STAMPS = $(CHE_WORK)/stamps
+define che_stamp
+	@mkdir -p $(@D)
+	@sha1sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else $(2) mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+CHE_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+PLACE_INPUTS = design.json $(CHE_SOURCES) flow/config.mk flow/flow.mk flow/floorplan.toml \
+	flow/synth.tcl flow/sdffe_map.v flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl \
+	flow/pdn.tcl flow/pins.tcl flow/scan_stitch.tcl flow/place_connect.tcl flow/checks.tcl \
+	flow/util.tcl constraints/che_flow.sdc constraints/che_timing.tcl
+
+.PHONY: synth floorplan place FORCE
+FORCE:
+
+# A change in placement's inputs empties the build folder, since the stock flow's own targets
+# follow dates; synthesis refreshes the stamp before it starts.
+$(CHE_STAMPS)/place.sha: FORCE
+	$(call che_stamp,$(PLACE_INPUTS),rm -rf $(CHE_WORK)/results $(CHE_WORK)/logs $(CHE_WORK)/reports $(CHE_WORK)/objects;)
 
 synth:
+	$(MAKE) --no-print-directory $(CHE_STAMPS)/place.sha
 	$(CHE_ORFS) synth
 
 floorplan: synth

@@ -19,7 +19,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Upper straps, centred 12.5 um and 37.5 um from the core's corner in every 50 um
+# Upper straps, centred 11.7 um and 36.7 um from the core's corner in every 50 um, where the
+# package bumps of each rail lie (scripts/bump_sources.tcl)
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 24.456 -pitch 50 -offset 12.228
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset 11.7
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 11.7

@@ -13,7 +13,7 @@ CHE_VIEW_FILES = $(addprefix $(CHE_VIEWS)/che,.gds .lef .v .spef _func.sdc _shif
 # reference pin. Each stage writes its own summary instead.
 CHE_ORFS_LATE = $(CHE_ORFS) SKIP_REPORT_METRICS=1
 
-.PHONY: cts grt route final views
+.PHONY: cts grt route final views bumps
 
 cts: $(CTS_ODB)
 
@@ -25,25 +25,39 @@ final: $(FINAL_ODB) $(FINAL_GDS)
 
 views: $(CHE_VIEW_FILES)
 
-# Placement runs only when its database is missing. Every later stage runs again when its
-# input or one of the hooks that change it is newer than its database.
-$(PLACED_ODB):
+# Placement runs again when its inputs change (flow.mk). Every later stage runs again when its
+# input database or the content of the files that it reads changes.
+$(PLACED_ODB): $(CHE_STAMPS)/place.sha
 	$(MAKE) place
 
-$(CTS_ODB): $(PLACED_ODB) flow/cts_prepare.tcl flow/cts_finish.tcl
+$(CHE_STAMPS)/cts.sha: FORCE
+	$(call che_stamp,flow/config_route.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_hold.tcl flow/route_summary.tcl)
+$(CHE_STAMPS)/grt.sha: FORCE
+	$(call che_stamp,flow/config_route.mk flow/route_layers.tcl flow/route_repair.tcl flow/scan_hold.tcl flow/route_summary.tcl)
+$(CHE_STAMPS)/route.sha: FORCE
+	$(call che_stamp,flow/config_route.mk)
+$(CHE_STAMPS)/final.sha: FORCE
+	$(call che_stamp,flow/config_route.mk flow/final_layers.tcl flow/final_timing.tcl)
+
+$(CTS_ODB): $(PLACED_ODB) $(CHE_STAMPS)/cts.sha
 	$(CHE_ORFS_LATE) do-cts
 
-$(GRT_ODB): $(CTS_ODB) flow/route_layers.tcl flow/route_repair.tcl
+$(GRT_ODB): $(CTS_ODB) $(CHE_STAMPS)/grt.sha
 	$(CHE_ORFS_LATE) do-5_1_grt
 
-$(ROUTED_ODB): $(GRT_ODB)
+$(ROUTED_ODB): $(GRT_ODB) $(CHE_STAMPS)/route.sha
 	$(CHE_ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(FINAL_ODB): $(ROUTED_ODB)
+$(FINAL_ODB): $(ROUTED_ODB) $(CHE_STAMPS)/final.sha
 	$(CHE_ORFS_LATE) do-finish
 
 $(FINAL_GDS): $(FINAL_ODB)
 	$(CHE_ORFS_LATE) do-gds
+
+# Feed points of the package bumps for the IR-drop check, from the final database's straps.
+# The committed signoff/che_bumps.toml is this file; a change in the grid shows in its diff.
+bumps: $(FINAL_ODB)
+	CHE_DB=$(FINAL_ODB) CHE_BUMPS_OUT=signoff/che_bumps.toml openroad -no_splash -exit scripts/bump_sources.tcl
 
 # Views
 CHE_VIEW_RUN = $(CHE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CHE_VIEW_FILE=$@

@@ -1,5 +1,5 @@
 # Sign-off configuration of the che block; the specification's limits are in the included file
-include = ["signoff/che.limits.toml", "signoff/che_function.toml"]
+include = ["signoff/che.limits.toml", "signoff/che_function.toml", "signoff/che_bumps.toml"]
 design = "design.json"
 patience = 4
 
