@@ -58,6 +58,73 @@ set tracker_x1 [lindex [che_box_um [$tracker getBBox]] 2]
 lassign [sram_size $covariance] width height
 place_sram $covariance [expr {$tracker_x1 + $channel}] [expr {$core_y1 - $height}] R0
 
+# Pins on the M4 tracks. The SRAMs' pins lie on the left or right edge at the M4 pitch, so a
+# pin off the track grid can't be reached past its neighbours (the detailed router stops with
+# DRT-0255). Each SRAM moves down by whole rows, at most seven, until every signal pin's centre
+# lies on an M4 track; the row step of 270 nm against the 48 nm pitch reaches any offset that
+# is a multiple of 6 nm within eight rows. The taps memory, which abuts LS buffer 1 off the row
+# grid, moves with it.
+proc che_m4_grid {} {
+  foreach grid [[ord::get_db_block] getTrackGrids] {
+    if {[[$grid getTechLayer] getName] eq "M4"} {
+      lassign [$grid getGridPatternY 0] origin count step
+      return [list $origin $step]
+    }
+  }
+  utl::error FLW 903 "No M4 track grid."
+}
+
+proc che_pin_offsets {inst} {
+  if {[$inst getOrient] ni {R0 MY}} {
+    utl::error FLW 907 "SRAM [$inst getName] is placed [$inst getOrient], not R0 or MY."
+  }
+  lassign [che_m4_grid] origin step
+  set offsets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M4"} {
+          continue
+        }
+        # R0 and MY, the only orientations used here, keep the master's y
+        set centre [expr {[lindex [$inst getLocation] 1] + ([$box yMin] + [$box yMax]) / 2}]
+        lappend offsets [expr {($centre - $origin) % $step}]
+      }
+    }
+  }
+  return [lsort -unique -integer $offsets]
+}
+
+proc che_onto_tracks {inst} {
+  set row [expr {round(0.27 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  lassign [$inst getLocation] x y
+  # place_macro -exact locks the instance; the loop below makes it FIRM
+  $inst setPlacementStatus PLACED
+  for {set rows 0} {$rows < 8} {incr rows} {
+    $inst setLocation $x [expr {$y - $rows * $row}]
+    if {[che_pin_offsets $inst] eq {0}} {
+      return $rows
+    }
+  }
+  utl::error FLW 904 "SRAM [$inst getName] has signal pins off the M4 tracks at offsets\
+    [che_pin_offsets $inst] nm, which no row step mends."
+}
+
+foreach inst [list $ls0 $basis $tracker $covariance] {
+  utl::info FLW 905 "[$inst getName]: [che_onto_tracks $inst] rows down for its pins on the M4 tracks."
+}
+set rows [che_onto_tracks $ls1]
+utl::info FLW 905 "[$ls1 getName]: $rows rows down for its pins on the M4 tracks."
+lassign [$taps getLocation] x y
+$taps setPlacementStatus PLACED
+$taps setLocation $x [expr {$y - $rows * round(0.27 * [$block getDbUnitsPerMicron])}]
+if {[che_pin_offsets $taps] ne {0}} {
+  utl::error FLW 906 "SRAM [$taps getName] has signal pins off the M4 tracks below LS buffer 1."
+}
+
 foreach inst [list $ls0 $ls1 $basis $tracker $covariance $taps] {
   $inst setPlacementStatus FIRM
   lassign [che_box_um [$inst getBBox]] x0 y0 x1 y1

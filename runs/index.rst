@@ -98,3 +98,13 @@ Synthesis rows are timed with ideal clocks and no wires. Area is standard cells 
      - not run
      - not run
      - not recorded
+   * - `Clock tree and global route with scan-input delay cells <2026-12-25-grt-2.rst>`_ (flow constraints; func mode in brackets); detailed routing stopped with DRT-0255 at two SRAMs' pins
+     - cc61119
+     - global route
+     - 119,515
+     - -191.5 (-151.4)
+     - -996 (-36.0)
+     - +17.5 (fast), +30.5 (slow)
+     - 0
+     - not run
+     - not recorded
