@@ -108,3 +108,13 @@ Synthesis rows are timed with ideal clocks and no wires. Area is standard cells 
      - 0
      - not run
      - not recorded
+   * - `Placement to detailed routing with SRAM pins on the tracks <2026-12-25-route.rst>`_ (flow constraints; func mode in brackets)
+     - ca06e6b
+     - global route; detailed routing running
+     - 121,077
+     - -111.3 (-111.3)
+     - -13.1 (-9.3)
+     - +13.7 (fast), +20.3 (slow); func +2.8 (fast)
+     - 0
+     - not finished
+     - not recorded

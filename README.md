@@ -9,10 +9,11 @@ on its own 200 MHz clock, and full scan.
 
 ![placed che](doc/layout.png)
 
-The block is **not signed off**. Setup is within 5% of the period after the clock tree, but hold
-repair, routing and the whole sign-off run are still ahead on this netlist, and the cell count is
-about twice the plan. The table gives the state and the run behind each figure, and runs/ holds
-the records.
+The block is **not signed off**. The latest full run of the flow (ca06e6b) reached global route
+with no overflow and hold met at both corners, and detailed routing is the open stage: it needs
+38 GB and about 36 minutes an iteration on 8 threads at this size. No whole sign-off run has been
+made on a routed design, and the cell count is about twice the plan. The table gives each
+target against the latest figure and the run behind it; runs/ holds the records.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -20,33 +21,50 @@ the records.
 | cycles per subband, scaled to 4 lanes | at most 2,400 | 1,539 (2,052 at 3 lanes) | bench workload |
 | cycles per 273-PRB symbol, scaled to 4 lanes | at most 84,000 | 54,298 (72,397 at 3 lanes) | bench workload |
 | tracker update latency | at most 32 cycles | 28 | bench, every run |
-| placed cells | about 48,000 | 97,835 placed, 115,980 after the tree (99,176 synthesized) | runs: Second placement, Clock tree |
-| setup WNS at SS, placed, ideal clocks | within about 5% (-51 ps) | +9.9 ps (func mode); -17.9 ps in the flow at 8e0063b | runs: Second placement; CI placement |
-| setup WNS at SS after the clock tree | met at sign-off | -42.3 ps | runs: Clock tree |
-| hold WNS after the clock tree, FF / SS | met | -69.5 ps / -100.8 ps, mostly scan inputs | runs: Clock tree |
-| port registers from the mean clock arrival | 5% of the period or 30 ps | -14.7 to +34.1 ps | runs: Clock tree |
-| utilization of the synthesized netlist | 46% | 46.00% (core 257.6 x 162.0 um) | runs: Second placement |
-| SLVT share | at most 35% | 7.2% (placed) | runs: Second placement |
+| placed cells | about 48,000 | 96,963 placed, 121,077 after global route (99,176 synthesized) | runs: Placement to detailed routing (ca06e6b) |
+| setup WNS at SS after the clock tree, flow constraints | met at sign-off | -9.8 ps | same |
+| setup WNS at SS after global route, func mode | met at sign-off | -111.3 ps (TNS -9.3 ns, 447 endpoints), OpenSTA probe | same |
+| hold WNS after global route, FF / SS, func mode | met | +2.8 ps / +20.3 ps, OpenSTA probe | same |
+| port registers from the mean clock arrival | 5% of the period or 30 ps | -53.8 to +52.9 ps after global route | same |
+| SRAM clocks ahead of their registers | about 60 ps | 32.6 to 104.2 ps after global route | same |
+| utilization of the synthesized netlist | 46% | 46.00% (core 257.6 x 162.0 um) | same |
+| SLVT share | at most 35% | 7.2% after global route | same |
+| global route overflow | none | 0, usage 27.5% | same |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | make function |
 | coverage, lines and branches | 90% | 99.92%, 99.41% | make function |
-| gate simulation, every run from random starts | pass | 16 of 16, synthesized and clock-tree netlists | signoff --only gatesim on the clock-tree database |
-| global route overflow | none | 0, usage 26.8% | runs: Global route |
-| setup WNS at SS after global route | met at sign-off | -100.7 ps | runs: Global route |
+| gate simulation, every run from random starts | pass | 16 of 16, synthesized and clock-tree netlists of an earlier placement | signoff --only gatesim |
+| equivalence, structure, crossings | pass | pass on the clock-tree database of cc61119 | signoff --only equiv,structure,crossings |
+| detailed routing, GDS | clean | not finished | runs: Placement to detailed routing |
 | idle ratio of standard-cell power | at most 15% | not measured | |
 | static IR drop | at most 3% per rail | not run | |
 | sign-off | SIGNOFF PASS | not run on a routed design | |
 
 Closed: the specification, the bit-exact reference model, the RTL at full size, the testbench
-with its figures within the goals, mutants and coverage, constraints by mode, the flow through
-placement with its checks, and setup at placement in the func mode.
+with its figures within the goals, mutants and coverage (in CI), constraints by mode, the flow
+through global route with its checks, hold at global route, and the RTL freeze below.
 
 Open: the cell count (no lane count within 3 to 6 comes near 48,000: the first RTL gave 114,924
-cells at 3 lanes and 129,842 at 4 after synthesis, the restructured one 99,176 at 3), the clock
-tree, routing, GDS and the whole sign-off run on the restructured netlist, the idle power ratio
-and IR drop. The crossings passed on the first placement and failed on the restructured
-netlist's clock-tree database, where one scan chain ended on a synchronizer's first stage; the
-stitcher is fixed and the check not yet run again. The open items stand in `signoff/pending`. The design is flat, so no script joins
-timing across a hierarchy.
+cells at 3 lanes and 129,842 at 4 after synthesis, the restructured one 99,176 at 3), setup after
+global route, the port-register and SRAM clock offsets, detailed routing, GDS, the views, the
+whole sign-off run, the idle power ratio and IR drop. The open items stand in `signoff/pending`.
+The design is flat, so no script joins timing across a hierarchy. The constraints set no limit
+on clock-path slew, so no own clock-slew check is needed; Liberty's limits fall to the
+sign-off command's electrical check.
+
+## RTL freeze
+
+The RTL is frozen at 7e2d535, the last change to `rtl/`. From here on an RTL change needs a
+reason from a report, a review or a failing test. The outline that 46% utilization of the
+synthesized netlist fixes, with a 2.16 um margin from core to die:
+
+| | width | height | area |
+| --- | --- | --- | --- |
+| die | 261.90 um | 166.32 um | 43,559 um² |
+| core | 257.58 um | 162.00 um | 41,728 um² |
+
+IR drop is analysed with the package's bumps as feed points: each rail's bumps on a 50 um grid,
+the two grids 25 um apart, as 16 um pads on M9. `scripts/bump_sources.tcl` writes them from the
+database's M9 straps into `signoff/che_bumps.toml`, which `make signoff` renews.
 
 ## Tools
 
@@ -81,6 +99,14 @@ and the own checks.
 
 ## Known weaknesses
 
+- Scan-input hold costs about one delay cell a flop: after the clock tree 11,815 of 14,180 scan
+  inputs lay within 20 ps of their hold limit, and the flow gave them 13,389 HB4 cells, plus 822
+  after global route.
+- The tree builder clocks the ungated datapath registers through a chain of delay buffers, and
+  some of their sparse leaves take long wires (112 ps on one): the worst func-mode setup paths
+  launch from such late registers (runs: Clock tree and global route with scan-input delay cells).
+- The reset synchronizers' test-mode bypass puts `rst_n` in front of every synchronous reset.
+  The flow holds `test_mode` at 0, so the shift mode's timing of that bypass is not repaired.
 - Mutants: 26 of 30 caught, exactly the bar. Survivors 21, 22 and 24 only hold clock gates or a
   read register open, 26 sits in a rounding arm that no schedule step selects, 96 needs a zero
   reciprocal input that the clamps exclude, and 101 restarts the gain on an unchanged input.
