@@ -298,5 +298,7 @@ log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -max_iterations $::env(CHE_HOLD_REPAIR_ITERATIONS) -verbose
 log_cmd detailed_placement
 check_placement -verbose
+# Supply pins of the cells that the tree and the repairs added
+log_cmd global_connect
 log_cmd estimate_parasitics -placement
 che_stage_summary cts

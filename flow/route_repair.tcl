@@ -18,6 +18,8 @@ log_cmd estimate_parasitics -global_routing
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -max_iterations $::env(CHE_HOLD_REPAIR_ITERATIONS) -verbose
 log_cmd detailed_placement
+# Supply pins of the cells that the tree and the repairs added
+log_cmd global_connect
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 log_cmd estimate_parasitics -global_routing
 che_stage_summary grt
