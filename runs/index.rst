@@ -110,7 +110,7 @@ Synthesis rows are timed with ideal clocks and no wires. Area is standard cells 
      - not recorded
    * - `Placement to detailed routing with SRAM pins on the tracks <2026-12-25-route.rst>`_ (flow constraints; func mode in brackets)
      - ca06e6b
-     - global route; detailed routing running
+     - global route; detailed routing stopped in its second iteration (38,041 violations after the first)
      - 121,077
      - -111.3 (-111.3)
      - -13.1 (-9.3)

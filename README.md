@@ -11,7 +11,8 @@ on its own 200 MHz clock, and full scan.
 
 The block is **not signed off**. The latest full run of the flow (ca06e6b) reached global route
 with no overflow and hold met at both corners, and detailed routing is the open stage: it needs
-38 GB and about 36 minutes an iteration on 8 threads at this size. No whole sign-off run has been
+38 GB and 36 minutes for its first iteration on 8 threads at this size, left 38,041 violations
+there, and was stopped in its second. No whole sign-off run has been
 made on a routed design, and the cell count is about twice the plan. The table gives each
 target against the latest figure and the run behind it; runs/ holds the records.
 
@@ -32,8 +33,12 @@ target against the latest figure and the run behind it; runs/ holds the records.
 | global route overflow | none | 0, usage 27.5% | same |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | make function |
 | coverage, lines and branches | 90% | 99.92%, 99.41% | make function |
-| gate simulation, every run from random starts | pass | 16 of 16, synthesized and clock-tree netlists of an earlier placement | signoff --only gatesim |
-| equivalence, structure, crossings | pass | pass on the clock-tree database of cc61119 | signoff --only equiv,structure,crossings |
+| gate simulation, every run from random starts | pass | 16 of 16 on the synthesized and global-route netlists | runs: Placement to detailed routing, checks on the global-route database |
+| equivalence, structure, crossings, size, macros, placement | pass | pass on the global-route database | same |
+| netlist against the RTL (rtl check) | pass | fail: 6,027 of 14,726 registers on the synthesized netlist, 6,440 on the global-route database; cause not yet shown | same |
+| supply pins on the grid | all | 48,254 pins of late cells unconnected on the global-route database; the hooks now connect them (d027ff2, not yet run) | same |
+| scan shift through every chain | pass | 16 chains, 14,830 flops, pass on the global-route netlist | same |
+| SRAM clock lead, own check | 30 to 90 ps at every corner | SS: 2 of 6 outside; FF, TT: 4 of 6 outside | same |
 | detailed routing, GDS | clean | not finished | runs: Placement to detailed routing |
 | idle ratio of standard-cell power | at most 15% | not measured | |
 | static IR drop | at most 3% per rail | not run | |
@@ -43,7 +48,7 @@ Closed: the specification, the bit-exact reference model, the RTL at full size, 
 with its figures within the goals, mutants and coverage (in CI), constraints by mode, the flow
 through global route with its checks, hold at global route, and the RTL freeze below.
 
-Open: the cell count (no lane count within 3 to 6 comes near 48,000: the first RTL gave 114,924
+Open: the rtl check, which fails on the synthesized netlist already, the cell count (no lane count within 3 to 6 comes near 48,000: the first RTL gave 114,924
 cells at 3 lanes and 129,842 at 4 after synthesis, the restructured one 99,176 at 3), setup after
 global route, the port-register and SRAM clock offsets, detailed routing, GDS, the views, the
 whole sign-off run, the idle power ratio and IR drop. The open items stand in `signoff/pending`.
