@@ -83,6 +83,15 @@ endpoints at global route, by register group (start -> end, count):
      36 u_ingress.u_port.skid_valid -> u_ingress.token_z
      29 _180548_ -> u_ingress.u_sums.pair_y_q
 
+The global-route database, without the power grid and wires (flow/image.tcl):
+
+.. image:: 2026-12-25-route-grt.png
+
+The placer packed the cells toward the middle at its target density of 0.55 and left a band along
+the south edge and the corners nearly empty, so the middle is denser than the 54.6% average.
+Spreading the cells over the whole core (a lower target density) is one lever on the detailed
+router's violations; it was not tried.
+
 Detailed routing
 ----------------
 
