@@ -67,7 +67,7 @@ synthesized netlist fixes, with a 2.16 um margin from core to die:
 | die | 261.90 um | 166.32 um | 43,559 um² |
 | core | 257.58 um | 162.00 um | 41,728 um² |
 
-IR drop is analysed with the package's bumps as feed points: each rail's bumps on a 50 um grid,
+The IR-drop check is set up, not yet run, with the package's bumps as feed points: each rail's bumps on a 50 um grid,
 the two grids 25 um apart, as 16 um pads on M9. `scripts/bump_sources.tcl` writes them from the
 database's M9 straps into `signoff/che_bumps.toml`, which `make signoff` renews.
 
