@@ -27,6 +27,10 @@ export CHE_SCAN_HOLD_DELAY_PS = 28
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# Detailed routing and its repair, in a file of their own so that a change there leaves the clock
+# tree and global route standing
+include $(CHE_FLOW)/config_drt.mk
+
 # Final report: strap resistance for the power-grid analysis, then timing at each corner
 export PRE_FINAL_REPORT_TCL = $(CHE_FLOW)/final_layers.tcl
 export POST_FINAL_REPORT_TCL = $(CHE_FLOW)/final_timing.tcl

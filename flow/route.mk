@@ -13,7 +13,7 @@ CHE_VIEW_FILES = $(addprefix $(CHE_VIEWS)/che,.gds .lef .v .spef _func.sdc _shif
 # reference pin. Each stage writes its own summary instead.
 CHE_ORFS_LATE = $(CHE_ORFS) SKIP_REPORT_METRICS=1
 
-.PHONY: cts grt route final views bumps
+.PHONY: cts grt route route-eco final views bumps
 
 cts: $(CTS_ODB)
 
@@ -35,7 +35,7 @@ $(CHE_STAMPS)/cts.sha: FORCE
 $(CHE_STAMPS)/grt.sha: FORCE
 	$(call che_stamp,flow/config_route.mk flow/route_layers.tcl flow/route_repair.tcl flow/scan_hold.tcl flow/route_summary.tcl)
 $(CHE_STAMPS)/route.sha: FORCE
-	$(call che_stamp,flow/config_route.mk)
+	$(call che_stamp,flow/config_route.mk flow/config_drt.mk flow/route_eco.tcl)
 $(CHE_STAMPS)/final.sha: FORCE
 	$(call che_stamp,flow/config_route.mk flow/final_layers.tcl flow/final_timing.tcl)
 
@@ -53,6 +53,12 @@ $(FINAL_ODB): $(ROUTED_ODB) $(CHE_STAMPS)/final.sha
 
 $(FINAL_GDS): $(FINAL_ODB)
 	$(CHE_ORFS_LATE) do-gds
+
+# The route repair of flow/route_eco.tcl on an existing route, then the stages after it. A full
+# run makes the repair within the route stage; this serves a route made before the repair was.
+route-eco:
+	$(CHE_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/route_eco_stage.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	$(CHE_ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # Feed points of the package bumps for the IR-drop check, from the final database's straps.
 # The committed signoff/che_bumps.toml is this file; a change in the grid shows in its diff.

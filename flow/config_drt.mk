@@ -1,0 +1,18 @@
+# Detailed-routing settings of che
+
+# Detailed routing: the router stops after iteration CHE_DRT_ITERATIONS, counted from 0. On
+# 12 threads this design's route took 1 h 46 min and 43 GB to the end of iteration 5, from 38,332
+# violations after iteration 0 to 7; the stock limit of 64 iterations has no bound on time. The
+# antenna rounds after the route (each a further route) are left out: the router's own antenna
+# check found no violation there. Give CHE_DRT_ITERATIONS= (empty) on make's command line for the
+# stock limit and the antenna rounds.
+CHE_DRT_ITERATIONS ?= 5
+ifneq ($(CHE_DRT_ITERATIONS),)
+export DETAILED_ROUTE_END_ITERATION = $(CHE_DRT_ITERATIONS)
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+endif
+
+# The router's last violations are repaired in the same stage: the wires of the nets that they
+# name are removed and routed again, for at most CHE_DRT_ECO_ROUNDS rounds.
+export POST_DETAIL_ROUTE_TCL = $(CHE_FLOW)/route_eco.tcl
+export CHE_DRT_ECO_ROUNDS = 2
