@@ -12,7 +12,9 @@ export DETAILED_ROUTE_END_ITERATION = $(CHE_DRT_ITERATIONS)
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 endif
 
-# The router's last violations are repaired in the same stage: the wires of the nets that they
-# name are removed and routed again, for at most CHE_DRT_ECO_ROUNDS rounds.
-export POST_DETAIL_ROUTE_TCL = $(CHE_FLOW)/route_eco.tcl
-export CHE_DRT_ECO_ROUNDS = 2
+# Repair of the router's last violations (flow/route_eco.tcl): the wires of the nets that they
+# name are removed and routed again, for at most CHE_DRT_ECO_ROUNDS rounds. It is not part of
+# the route stage: on this design's route its router ran over the whole die again (1,755
+# violations after its first iteration, about 20 minutes, 40 GB) and was stopped before it ended, so
+# it is not yet shown to clear them. make route-eco runs it on an existing route.
+export CHE_DRT_ECO_ROUNDS = 1

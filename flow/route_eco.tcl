@@ -8,8 +8,10 @@
 # rounds stop when the report is empty or after CHE_DRT_ECO_ROUNDS; what is left stays in the
 # report for sign-off's drc check to judge.
 #
-# Sourced as POST_DETAIL_ROUTE_TCL inside detail_route.tcl, or by flow/route_eco_stage.tcl on a
-# routed database.
+# Sourced by flow/route_eco_stage.tcl on a routed database (make route-eco), or as
+# POST_DETAIL_ROUTE_TCL inside detail_route.tcl. Its first trial, on the route of 2647d15, was
+# stopped in the router's second iteration: the router went over the whole die again, with 1,755
+# violations after the first.
 
 proc che_eco_report {} {
   return $::env(REPORTS_DIR)/5_route_drc.rpt
@@ -57,7 +59,7 @@ proc che_eco_violation_nets {report} {
 }
 
 proc che_route_eco {} {
-  set rounds [expr {[info exists ::env(CHE_DRT_ECO_ROUNDS)] ? $::env(CHE_DRT_ECO_ROUNDS) : 2}]
+  set rounds [expr {[info exists ::env(CHE_DRT_ECO_ROUNDS)] ? $::env(CHE_DRT_ECO_ROUNDS) : 1}]
   if {![info exists ::all_args]} {
     utl::error FLW 961 "The detailed router's arguments are not set: source this after detail_route.tcl's."
   }
