@@ -118,3 +118,13 @@ Synthesis rows are timed with ideal clocks and no wires. Area is standard cells 
      - 0
      - not finished
      - not recorded
+   * - `Detailed routing to GDS and the first whole sign-off run <2026-12-25-signoff.rst>`_ (SIGNOFF FAIL; func mode, SS, from sign-off)
+     - e199684, placement of ca06e6b
+     - GDS; whole sign-off run
+     - 121,077
+     - -149.0
+     - -21.9
+     - -52.5 (shift mode, SS); flow constraints -11.6 (fast)
+     - 0
+     - 7 router violations; sign-off drc 2 markers, 1 short
+     - 22,786 (16,655 cells, 6,131 macros)
