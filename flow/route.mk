@@ -35,7 +35,7 @@ $(CHE_STAMPS)/cts.sha: FORCE
 $(CHE_STAMPS)/grt.sha: FORCE
 	$(call che_stamp,flow/config_route.mk flow/route_layers.tcl flow/route_repair.tcl flow/scan_hold.tcl flow/route_summary.tcl)
 $(CHE_STAMPS)/route.sha: FORCE
-	$(call che_stamp,flow/config_route.mk flow/config_drt.mk flow/route_eco.tcl)
+	$(call che_stamp,flow/config_route.mk flow/config_drt.mk)
 $(CHE_STAMPS)/final.sha: FORCE
 	$(call che_stamp,flow/config_route.mk flow/final_layers.tcl flow/final_timing.tcl)
 
