@@ -142,8 +142,10 @@ The misses by class, with their causes as far as this run shows them:
 - Routing, drc and lvs: the router's last violations above; the short on VSS is both the lvs
   short and the two M4 bends.
 - IR drop: the worst point of both rails lies at the taps memory on the east edge (251.4, 58.7
-  um), which draws the power that the limits give it. Why the drop gathers there is not yet
-  shown: the check's maps and the memory's supply pins and straps were not read in this run.
+  um), which draws the power that the limits give it. The feed points of ``signoff/che_bumps.toml``
+  put the VSS bumps' columns at x = 13.9 to 213.9 um and the VDD bumps' at 38.9 to 238.9 um on
+  the 261.9 um wide die, so no VSS feed point lies within 37 um of that memory: the likely
+  cause, not yet tried. The check's maps were not read.
 - Setup in func mode at SS: -149.0 ps, 705 endpoints. The worst paths start at registers on the
   ungated datapath branch (``clk_dp_regs``), whose clock passes six delay buffers and a 79 ps leaf
   wire and arrives at 615 ps, against 455 ps at the capturing register; the logic from
