@@ -137,6 +137,14 @@ The run took 25 minutes on 12 cores and wrote its figures to ``runs/signoff.csv`
 ``cell_area_um2=16655`` and ``setup_slack_ns=-0.14897``. The mutants drawn gave 26 of 30 caught
 (all) and 18 of 20 (control), coverage 99.922% of lines and 99.411% of branches.
 
+With every miss listed in ``signoff/pending`` (eda4277), the same run on the same database and GDS
+(``signoff run signoff/che.toml -j 8``, 8 cores, without ``--record``) ends:
+
+.. code-block:: text
+
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF OPEN che (not signed off): 21 passed; open: rtl, routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The misses by class, with their causes as far as this run shows them:
 
 - Routing, drc and lvs: the router's last violations above; the short on VSS is both the lvs
@@ -203,3 +211,12 @@ counted 1,755 violations:
 It was stopped there, since it would not have ended in this session with time left for the
 records; the database and GDS above are the router's, without the repair. The repair is not part
 of the route stage until a trial shows it clearing the violations.
+
+Hand-off views
+--------------
+
+``make views`` on the final database wrote ``build/views/``: the GDS, the netlist and SPEF, an
+abstract LEF (``CLASS BLOCK``, ``SIZE 261.9 BY 166.32``), the func and shift SDC, and a Liberty
+model for each corner, each from a session with that corner alone. Clock to ``est_data[0]`` at the
+smallest load reads 548.6 ps in the slow model and 324.6 ps in the fast one. The views were not
+checked against a top level.

@@ -12,7 +12,8 @@ on its own 200 MHz clock, and full scan.
 The block is **not signed off**. The latest full run (e199684, from the placement of ca06e6b)
 reached a routed GDS, and the first whole `signoff run` on it gave SIGNOFF FAIL: 20 checks
 passed, 7 failed (routing, drc, lvs, slack, clocks, electrical, ir) and rtl stays open. Every
-miss stands in `signoff/pending` with its figure. The cell count is about twice the plan. The
+miss stands in `signoff/pending` with its figure, and with that list the same run ends SIGNOFF
+OPEN. The cell count is about twice the plan. The
 table gives each target against the latest figure and the run behind it; runs/ holds the
 records, and `runs/signoff.csv` the sign-off run's figures.
 
@@ -108,7 +109,8 @@ and the own checks. Detailed routing stops after iteration 5 of the router (1 h 
 43 GB on 12 threads for this design; `flow/config_drt.mk`). `make route-eco` removes and routes
 again the nets that the router's last violations name; its first trial ran the router over the
 whole die again and was stopped, so it is not yet shown to clear them. The machine wants about
-45 GB free for the route.
+45 GB free for the route. `make views` writes the hand-off views into `build/views/`: GDS, netlist, SPEF,
+abstract LEF, the SDC of each mode and a Liberty model for the slow and the fast corner.
 
 ## Known weaknesses
 
