@@ -209,7 +209,9 @@ counted 1,755 violations:
     [INFO DRT-0195] Start 1st optimization iteration.
 
 It was stopped there, since it would not have ended in this session with time left for the
-records; the database and GDS above are the router's, without the repair. The repair is not part
+records. A second trial, with one round, repeated the first iteration's count exactly (1,755)
+and was 40% into the second iteration after 6 minutes when it too was stopped, for the same
+reason. The database and GDS above are the router's, without the repair. The repair is not part
 of the route stage until a trial shows it clearing the violations.
 
 Hand-off views
