@@ -75,6 +75,20 @@ module che #(
     .rst       (apb_rst)
   );
 
+  // Assertions in the core wait until the port reset has reached every register. core_rst alone
+  // can't hold them off, because its register is random until the reset arrives, so the guard
+  // also follows the port and a flag that only simulation starts at zero.
+  bit   core_reset_seen = 1'b0;
+  logic core_checks_off;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  assign core_checks_off = !core_reset_seen || !rst_n || core_rst;
+
   // root clock gates
   logic clk_fe;
   logic clk_dp;
@@ -89,9 +103,12 @@ module che #(
 
   assign gate_test = scan_en || test_mode;
 
+  assert property (@(posedge clk) disable iff (core_checks_off) !scan_en && !test_mode |-> !gate_test);
+
   che_root_gates u_root_gates (
     .clk            (clk),
     .rst            (core_rst),
+    .checks_off     (core_checks_off),
     .test_en        (gate_test),
     .start_pending  (start_pending),
     .fe_busy        (fe_busy),
@@ -151,6 +168,7 @@ module che #(
     .clk_fe            (clk_fe),
     .clk_aon           (clk_aon),
     .rst               (core_rst),
+    .checks_off        (core_checks_off),
     .pilot_valid       (pilot_valid),
     .pilot_ready       (pilot_ready),
     .pilot_data        (pilot_data),
@@ -200,6 +218,7 @@ module che #(
     .clk_mem          (clk_mem),
     .clk_aon          (clk_aon),
     .rst              (core_rst),
+    .checks_off       (core_checks_off),
     .prb_valid        (prb_valid),
     .prb_release      (prb_release),
     .prb_kind         (prb_kind),

@@ -16,6 +16,7 @@ module che_core
   input  logic                   clk_mem,
   input  logic                   clk_aon,
   input  logic                   rst,
+  input  logic                   checks_off,
 
   // PRB records from the corner-turn buffer
   input  logic                   prb_valid,
@@ -397,6 +398,7 @@ module che_core
   ) u_tree (
     .clk           (clk_dp),
     .rst           (rst),
+    .checks_off    (checks_off),
     .product_kind  (kind_pipe[0]),
     .product_step  (step_pipe[0]),
     .product_valid (lane_operand_valid),
@@ -424,6 +426,7 @@ module che_core
   ) u_state (
     .clk             (clk_dp),
     .rst             (rst),
+    .checks_off      (checks_off),
     .kind            (kind_pipe[2]),
     .step            (step_pipe[2]),
     .slot_valid      (slot_valid),
@@ -495,6 +498,7 @@ module che_core
   ) u_ls (
     .clk           (clk_dp),
     .rst           (rst),
+    .checks_off    (checks_off),
     .prb_start     (prb_start),
     .cdm_groups    (cdm_groups),
     .port_mask     (port_mask),
@@ -554,6 +558,7 @@ module che_core
   ) u_egress (
     .clk           (clk_dp),
     .rst           (rst),
+    .checks_off    (checks_off),
     .reserve       (reserve),
     .reserve_count (reserve_count),
     .reserve_port  (reserve_port),
@@ -696,7 +701,7 @@ module che_core
   end
 
   // the LS unit and the interpolator never meet on one buffer
-  assert property (@(posedge clk_dp) disable iff (rst)
+  assert property (@(posedge clk_dp) disable iff (checks_off)
     !(ls_write && ls_read && fill_buffer == ls_read_buffer));
 
   che_sram_basis u_basis (
@@ -709,12 +714,13 @@ module che_core
   );
 
   che_sram_cov u_cov (
-    .clk   (clk_mem),
-    .ce    (cov_ce),
-    .we    (cov_we),
-    .addr  (cov_addr),
-    .wdata (cov_wdata),
-    .rdata (cov_rdata)
+    .clk        (clk_mem),
+    .checks_off (checks_off),
+    .ce         (cov_ce),
+    .we         (cov_we),
+    .addr       (cov_addr),
+    .wdata      (cov_wdata),
+    .rdata      (cov_rdata)
   );
 
   che_sram_tracker u_tracker (

@@ -5,6 +5,7 @@
 module che_corner_turn (
   input  logic          clk,
   input  logic          rst,
+  input  logic          checks_off,
 
   // symbol fields, taken with the symbol's first token
   input  logic          symbol_load,
@@ -212,7 +213,7 @@ module che_corner_turn (
 
   // A record completes only into an empty fill buffer.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!checks_off) begin
       assert (!(done_valid && fill_pending));
     end
   end

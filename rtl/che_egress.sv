@@ -12,6 +12,7 @@ module che_egress
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   checks_off,
 
   // reservations
   input  logic                   reserve,
@@ -184,6 +185,6 @@ module che_egress
 
   assign busy = count != 4'd0 || est_valid;
 
-  assert property (@(posedge clk) disable iff (rst) count <= 4'(DEPTH));
+  assert property (@(posedge clk) disable iff (checks_off) count <= 4'(DEPTH));
 
 endmodule

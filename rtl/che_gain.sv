@@ -163,8 +163,6 @@ module che_gain (
 
   logic               step_valid;
   logic [4:0]         step_exponent;
-  logic [14:0]        step_seed;
-  logic               step_zero;
   logic [45:15]       step_sum;
   logic [45:15]       step_carry;
   logic               step_bottom_carry;
@@ -179,16 +177,12 @@ module che_gain (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      step_exponent <= '0;
-      step_seed     <= '0;
-      step_zero     <= 1'b0;
+      step_exponent     <= '0;
       step_sum          <= '0;
       step_carry        <= '0;
       step_bottom_carry <= 1'b0;
     end else if (norm_valid) begin
-      step_exponent <= norm_exponent;
-      step_seed     <= norm_seed;
-      step_zero     <= !norm_mantissa[15];
+      step_exponent     <= norm_exponent;
       step_sum          <= numerator_sum[45:15];
       step_carry        <= numerator_carry[45:15];
       step_bottom_carry <= bottom_total[15];
@@ -198,8 +192,8 @@ module che_gain (
   // y1 is bits 45 to 30 of the numerator, which lies in [2^44, 2^46) for every normalized
   // mantissa, so y1 needs no saturation. The carry out of bits 14 to 0 is formed in the
   // previous stage, and the upper half is added both ways while the carry out of the lower
-  // half settles. A zero input, which has no leading one, keeps the seed as the
-  // former residual form did.
+  // half settles. The input never has a zero mantissa, because beta is at least 2^11 and every
+  // subband closes with at least one PRB's pilots, so there is no zero case here.
   logic        low_carry;
   logic [15:0] high_sum;
   logic [15:0] high_next;
@@ -217,9 +211,7 @@ module che_gain (
       mantissa <= '0;
       exponent <= '0;
     end else if (step_valid) begin
-      if (step_zero) begin
-        mantissa <= {1'b0, step_seed};
-      end else if (low_carry) begin
+      if (low_carry) begin
         mantissa <= high_next;
       end else begin
         mantissa <= high_sum;

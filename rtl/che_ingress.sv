@@ -5,6 +5,7 @@ module che_ingress (
   input  logic          clk_fe,
   input  logic          clk_aon,
   input  logic          rst,
+  input  logic          checks_off,
 
   // pilot port
   input  logic          pilot_valid,
@@ -58,6 +59,7 @@ module che_ingress (
   // start queue
   logic        start_waiting;
   logic        begin_toggle;
+  logic        front_idle;
   logic [4:0]  queue_slot;
   logic [3:0]  queue_symbol;
   logic [15:0] queue_n_id;
@@ -72,6 +74,7 @@ module che_ingress (
   che_start_ctrl u_start (
     .clk               (clk_aon),
     .rst               (rst),
+    .checks_off        (checks_off),
     .tmr_sym_start     (tmr_sym_start),
     .tmr_slot          (tmr_slot),
     .tmr_symbol        (tmr_symbol),
@@ -83,6 +86,7 @@ module che_ingress (
     .tmr_n_prb         (tmr_n_prb),
     .cfg_enable        (cfg_enable),
     .begin_toggle      (begin_toggle),
+    .front_idle        (front_idle),
     .start_waiting     (start_waiting),
     .start_pending     (start_pending),
     .queue_slot        (queue_slot),
@@ -171,6 +175,7 @@ module che_ingress (
     .cfg_tap_set       (cfg_tap_set),
     .begin_symbol      (begin_symbol),
     .begin_toggle      (begin_toggle),
+    .idle              (front_idle),
     .head_valid        (head_valid),
     .head_data         (head_data),
     .head_first        (head_first),
@@ -225,6 +230,7 @@ module che_ingress (
   che_corner_turn u_turn (
     .clk               (clk_fe),
     .rst               (rst),
+    .checks_off        (checks_off),
     .symbol_load       (symbol_load),
     .symbol_port_mask  (symbol_port_mask),
     .symbol_cdm_groups (symbol_cdm_groups),

@@ -11,6 +11,7 @@ module che_ls #(
 (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        checks_off,
 
   input  logic                        prb_start,
   input  logic                        cdm_groups,
@@ -138,6 +139,6 @@ module che_ls #(
   assign busy = ready || write;
 
   // the pairs of a PRB are written before the next PRB starts
-  assert property (@(posedge clk) disable iff (rst) !(prb_start && ready));
+  assert property (@(posedge clk) disable iff (checks_off) !(prb_start && ready));
 
 endmodule

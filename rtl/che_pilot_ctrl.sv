@@ -23,6 +23,7 @@ module che_pilot_ctrl (
   input  logic [1:0]   cfg_tap_set,
   output logic         begin_symbol,
   output logic         begin_toggle,
+  output logic         idle,
 
   // head of the pilot port
   input  logic         head_valid,
@@ -192,6 +193,7 @@ module che_pilot_ctrl (
   end
 
   assign open_next = state_next != IDLE;
+  assign idle = state == IDLE;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -8,6 +8,7 @@ module che_root_gates #(
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic checks_off,
   input  logic test_en,
 
   // wake terms, from always-on registers or from registers behind the gate they keep open
@@ -59,6 +60,18 @@ module che_root_gates #(
     enable_fe <= rst || wake_fe || hold_fe != '0;
     enable_dp <= rst || wake_dp || hold_dp != '0;
   end
+
+  // While every wake term is low the hysteresis runs down, and the branch closes when it is out.
+  assert property (@(posedge clk) disable iff (checks_off)
+    !(start_pending || fe_busy) && hold_fe != '0 |=> hold_fe == $past(hold_fe) - 1'b1);
+  assert property (@(posedge clk) disable iff (checks_off)
+    !(start_pending || fe_busy) && hold_fe == '0 |=> !enable_fe);
+  assert property (@(posedge clk) disable iff (checks_off)
+    !(start_pending || fe_busy || core_busy || init_busy || request_active) && hold_dp != '0
+    |=> hold_dp == $past(hold_dp) - 1'b1);
+  assert property (@(posedge clk) disable iff (checks_off)
+    !(start_pending || fe_busy || core_busy || init_busy || request_active) && hold_dp == '0
+    |=> !enable_dp);
 
   // The always-on enable is set by the first reset and never cleared. It stays a register, not a
   // constant, because static timing passes no edge through a gate whose enable is tied high.

@@ -3,8 +3,10 @@
 // The half-up rounding constant travels in the operation's addend, so rounding here is the
 // arithmetic shift alone. The result saturates to 16 or 24 bits and is sign-extended to 24.
 // The fixed rounder takes the shifts 0, 9, 15 and 21 and checks each for overflow beside the
-// shift, which keeps it short; the variable one serves the gain-scaled results (g and the
-// covariance mean), whose shift follows the reciprocal's exponent and which saturate to 24 bits.
+// shift, which keeps it short. The tree gives shift 21 only to 16-bit results and shift 9 only to
+// 24-bit ones, so those two check one width. The variable rounder serves the gain-scaled results
+// (g and the covariance mean), whose shift follows the reciprocal's exponent and which saturate
+// to 24 bits.
 module che_round
   import che_core_pkg::*;
 #(
@@ -42,7 +44,7 @@ module che_round
       case (shift)
         5'd21: begin
           shifted  = value >>> 21;
-          overflow = wide ? !fits(value, 44) : !fits(value, 36);
+          overflow = !fits(value, 36);
         end
         5'd15: begin
           shifted  = value >>> 15;
@@ -50,7 +52,7 @@ module che_round
         end
         5'd9: begin
           shifted  = value >>> 9;
-          overflow = wide ? !fits(value, 32) : !fits(value, 24);
+          overflow = !fits(value, 32);
         end
         default: begin
           shifted  = value;

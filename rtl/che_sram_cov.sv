@@ -1,6 +1,7 @@
 // Covariance memory: fakeram_256x64 and its read register.
 module che_sram_cov (
   input  logic         clk,
+  input  logic         checks_off,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -30,5 +31,7 @@ module che_sram_cov (
       rdata <= macro_rdata;
     end
   end
+
+  assert property (@(posedge clk) disable iff (checks_off) read_q |-> $past(ce && !we));
 
 endmodule
