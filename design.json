@@ -81,7 +81,10 @@
       "+test=resets +seed=3",
       "+test=idle",
       "+test=tracker",
-      "+test=tracker +test_mode"
+      "+test=tracker +test_mode",
+      "+test=starts",
+      "+test=power_up",
+      "+test=power_up +presetn_first"
     ],
     "timescale": "1ns/1ps"
   },

@@ -154,12 +154,25 @@ Symbols
 A symbol is started by ``tmr_sym_start`` while ``CTRL.enable`` is 1 (a start with ``CTRL.enable``
 at 0 is ignored and not flagged). The start's inputs are checked as the specification states in
 its section Pilot order and PRB grid. A start that fails the check is rejected: it sets
-``STATUS.start_rejected`` and has no other effect.
+``STATUS.start_rejected`` and has no other effect, whatever the queue holds.
 
-The front end works on one symbol at a time, and one accepted start can wait behind it. A start
-while one is already waiting is dropped and sets ``STATUS.start_dropped``. A waiting symbol begins
-when the front end has accepted the last pilot of the running one, or has aborted it. Estimation
-of the earlier symbol then finishes while the next one's pilots are taken in.
+The front end works on one symbol at a time, and one accepted start can wait behind it in a
+one-deep queue. An accepted start is queued whenever the queue has room, in any cycle and whether
+the front end is idle or busy. For example, two starts in consecutive cycles from idle both run,
+the second one after the first, and so do two starts a few cycles apart. Only a start that meets a
+start already waiting is dropped. It sets ``STATUS.start_dropped`` and has no other effect, so a
+third start in the cycle after those two is dropped.
+
+A waiting symbol begins when the front end has accepted the last pilot of the running one, or has
+aborted it, and no command or initialization is pending (section Indirect memory access). A start
+up to the cycle that ends with the running symbol's last pilot transfer, or with its abort, still
+meets the waiting one and is dropped. In the few cycles until the waiting symbol has begun a start
+can be dropped or queued, and from then on the queue has room. Estimation of the earlier symbol
+then finishes while the next one's pilots are taken in.
+
+Clearing ``CTRL.enable`` stops only later starts, and a running or waiting symbol still runs.
+The enable crosses to ``clk`` as a level, so a start in the first few ``clk`` cycles after the CTRL
+write completes can see either value.
 
 ``pilot_ready`` is low while no symbol occupies the front end. Each symbol has a tag
 ``T = {tmr_slot, tmr_symbol}`` (9 bits) from its start, and every ``pilot_first`` carries the tag
@@ -268,10 +281,11 @@ Configuration
 ~~~~~~~~~~~~~
 
 A CONFIG write is sent to the core and sets ``cfg_busy`` until the core has taken it. The core
-reads its copy when a symbol begins in the front end, so the value in use is fixed for the whole
-symbol. A symbol that begins after ``cfg_busy`` has fallen uses the new value. After a core reset
-the APB side sends CONFIG again by itself. After an APB reset alone, CONFIG reads its reset value
-while the core keeps its copy until the next CONFIG write.
+reads its copy when a symbol begins in the front end, not when it is started, so the value in use
+is fixed for the whole symbol. A symbol that begins after ``cfg_busy`` has fallen uses the new
+value, and one that begins while ``cfg_busy`` is 1 uses the old or the new value throughout. After a
+core reset the APB side sends CONFIG again by itself. After an APB reset alone, CONFIG reads its
+reset value while the core keeps its copy until the next CONFIG write.
 
 Indirect memory access
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -285,7 +299,11 @@ the core is idle, waits until the command has run. When the command has run, ``c
 MEM_RDATA holds the word. While ``cmd_busy`` is 1, writes to MEM_CMD, MEM_ADDR and MEM_WDATA are
 ignored with ``apb_pslverr``, and so are a MEM_CMD value other than 1 or 2 and a MEM_ADDR write
 with a memory number above 5.
-An initialization and a command are served in the order they were posted.
+
+An initialization (``CTRL.init``) waits for the running symbols in the same way. A pending command
+or initialization also holds back a start that is already waiting behind a running symbol, so that
+symbol begins after the command has run, and its estimates use the memories as the command left
+them. An initialization and a command are served in the order they were posted.
 
 Resets
 ------
@@ -314,6 +332,14 @@ MEM_CMD, and reads of TRACKER_LATENCY and SYMBOL_COUNT, end with ``apb_pslverr``
 reset. An APB reset clears its requests without creating one in the core, and a command the core
 has already taken runs to its end with its result discarded. After either reset the receiving side
 of every handshake takes the current request level as already seen.
+
+A reset and a transfer can meet only in the few cycles before the port's ready or valid falls.
+Stream transfers in the cycles between the fall of ``rst_n`` and the fall of ``pilot_ready`` or
+``est_valid`` complete, and their symbols are lost with the reset, as are started and waiting
+symbols. An APB transfer that completes before ``apb_pready`` falls takes effect, and the reset
+then clears what it wrote to a register with a reset value. After ``rst_n`` rises, a start is
+taken from the fifth ``clk`` edge on. One at the fourth edge is taken too unless the synchronizer's
+first stage went metastable, and earlier ones are lost.
 
 Figures read over APB
 ---------------------

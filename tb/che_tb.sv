@@ -1731,6 +1731,79 @@ module che_tb;
       stream_end();
     endtask
 
+    // Both resets at their minimum lengths, presetn released first. With presetn_first, rst_n falls
+    // only as presetn rises.
+    static task reset_pair(bit presetn_first, bit asserted);
+      if (!asserted && !presetn_first)
+        core_reset_assert();
+      if (!asserted)
+        apb_reset_assert();
+      if (presetn_first) begin
+        hold_apb_reset();
+        fork
+          core_reset_assert();
+          apb_reset_release();
+        join
+        fork
+          hold_core_reset();
+          first_access_after_apb_reset();
+        join
+      end else begin
+        fork
+          hold_core_reset();
+          begin
+            hold_apb_reset();
+            apb_reset_release();
+            first_access_after_apb_reset();
+          end
+        join
+      end
+      clk_cycles(10);
+      core_reset_release();
+    endtask
+
+    // Power-up in the reset order that the run names, then again after random traffic. The order
+    // the specification asks for has rst_n asserted no later than presetn, so +presetn_first runs
+    // outside it.
+    static task test_power_up();
+      bit presetn_first;
+      presetn_first = $test$plusargs("presetn_first");
+      timer_idle();
+
+      // power-up, both resets low from the start unless presetn goes first
+      if (presetn_first) begin
+        rst_n_drive = 1'b1;
+        rst_n = 1'b1;
+      end
+      reset_pair(presetn_first, 1'b1);
+      powered_up = 1'b1;
+      check_apb_reset_values(1'b1);
+      settle_after_core_reset();
+      expect_reg(STATUS, 32'h7F0F, 32'h0, "STATUS after power-up");
+      set_enable(1'b1);
+      play_segment("power_up", 0);
+      expect_reg(CONFIG, 32'h377, info_mem[5], "CONFIG after the first symbols");
+
+      // random traffic, then the same order at the minimum lengths
+      random_apb_config = 1'b1;
+      random_apb_on = 1'b1;
+      fork
+        random_apb_traffic();
+      join_none
+      random_core_traffic(2000);
+      random_apb_on = 1'b0;
+      while (apb_owned)
+        @(posedge pclk);
+      reset_pair(presetn_first, 1'b0);
+      first_access_after_core_reset();
+      check_apb_reset_values(1'b1);
+      settle_after_core_reset();
+      set_enable(1'b1);
+      play_segment("power_up", 1);
+      expect_reg(ID, 32'hFFFF_FF00, 32'h4348_4500, "ID after the second reset pair");
+      finish_run();
+    endtask
+
   endclass
 
 
@@ -1838,6 +1911,16 @@ module che_tb;
         Bench::bring_up();
         Bench::play_case("tracker");
         Bench::finish_run();
+      end
+      "starts": begin
+        watchdog_ns = 4.0e5;
+        Bench::bring_up();
+        Bench::play_case("starts");
+        Bench::finish_run();
+      end
+      "power_up": begin
+        watchdog_ns = 4.0e5;
+        Bench::test_power_up();
       end
       default: Bench::fatal($sformatf("unknown test %s", test_name));
     endcase

@@ -856,8 +856,76 @@ def tracker():
     return case
 
 
+def starts():
+    case = Case("starts", 808, "Starts close together from idle and during a symbol's pilots")
+    link = Link(8001, interferer_db=0.0, snr_db=25.0)
+
+    def symbol(seg, mask, groups, prb_start, n_prb, op=OP_START, gap=0, fate="run", **kw):
+        sym = case.symbol(mask, groups, prb_start, n_prb)
+        entry = seg.start(sym, fate=fate, op=op, gap=gap, **kw)
+        if fate == "run":
+            data = symbol_data(link, sym, case.rng)
+            entry["position"] = seg.pilot_words(sym, data)
+            entry["length"] = len(data)
+        return entry
+
+    # OP_START with gap g follows the previous start by g + 2 cycles
+    seg = case.segment("init, tap set 0, CONFIG cov_k 4 track_kt 4; A from idle, B in the next cycle:"
+                       " both run", init=True, taps=tap_table(31), taps_range=(0, 63), config=(4, 4, 0))
+    symbol(seg, 0b0011, 1, 40, 6, gap=12)
+    symbol(seg, 0b1111, 1, 48, 5, op=OP_START_NEXT)
+
+    for cycles in (2, 3, 4, 6):
+        seg = case.segment("A from idle, B %d cycles later: both run" % cycles)
+        symbol(seg, 0b0101, 1, 16 + cycles, 5, gap=10)
+        symbol(seg, 0b0011, 0, 30, 4, gap=cycles - 2, trig_pilot=0, trig_est=0)
+
+    seg = case.segment("A from idle, B two cycles after A's first pilot is taken: both run")
+    a = symbol(seg, 0b0011, 1, 60, 6, gap=5)
+    symbol(seg, 0b0001, 0, 66, 4, after=a)
+
+    seg = case.segment("A from idle, B at pilot 30 of A: both run")
+    a = symbol(seg, 0b1111, 1, 72, 6, gap=7)
+    b = symbol(seg, 0b0011, 1, 80, 5, after=a)
+    b["trig_pilot"] = a["position"] + 30
+
+    seg = case.segment("A from idle, B and C in the two cycles after it: C meets the full queue and is"
+                       " dropped, A and B run")
+    symbol(seg, 0b0011, 1, 100, 5, gap=9)
+    symbol(seg, 0b0101, 1, 108, 4, op=OP_START_NEXT)
+    symbol(seg, 0b1111, 1, 200, 30, op=OP_START_NEXT, fate="dropped")
+
+    seg = case.segment("A from idle, B 2 cycles later, C 2 cycles after B: C is dropped, A and B run")
+    symbol(seg, 0b1111, 1, 120, 4, gap=4)
+    symbol(seg, 0b0011, 0, 128, 5, trig_pilot=0, trig_est=0)
+    symbol(seg, 0b0011, 1, 0, 2, trig_pilot=0, trig_est=0, fate="dropped")
+
+    seg = case.segment("A from idle, B in the next cycle, C at pilot 20 of A: C is dropped, A and B run")
+    a = symbol(seg, 0b0011, 1, 140, 6, gap=3)
+    symbol(seg, 0b0001, 0, 150, 4, op=OP_START_NEXT)
+    symbol(seg, 0b0011, 1, 0, 2, fate="dropped", trig_pilot=a["position"] + 20, trig_est=0)
+    return case
+
+
+def power_up():
+    case = Case("power_up", 909, "Traffic after a power-up and after a second reset pair, in the run's reset order")
+    link = Link(9001, interferer_db=0.0, snr_db=25.0)
+    config = (5, 4, 0)
+    seg = case.segment("after power-up: init, tap set 0, CONFIG cov_k 5 track_kt 4; two symbols",
+                       init=True, taps=tap_table(37), taps_range=(0, 63), config=config)
+    seg.symbol(case.symbol(0b0011, 1, 24, 12), link)
+    seg.symbol(case.symbol(0b1111, 1, 40, 10), link)
+    case.reset()
+
+    seg = case.segment("after random traffic and both resets again in the same order: CONFIG, init and two"
+                       " symbols", init=True, config=config)
+    seg.symbol(case.symbol(0b0101, 1, 8, 12), link)
+    seg.symbol(case.symbol(0b0011, 0, 32, 9), link)
+    return case
+
+
 def main():
-    for build in (workload, masks, errors, stalls, resets, idle, tracker):
+    for build in (workload, masks, errors, stalls, resets, idle, tracker, starts, power_up):
         case = build()
         case.write()
         sizes = sum(f.stat().st_size for f in (CASES / case.name).rglob("*"))
