@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/che.toml
 
 .PHONY: all model-test cases bench mutants coverage function early check-floorplan \
-	check-floorplan-selftest xcheck ci signoff clean
+	check-floorplan-selftest xcheck unit-cells ci signoff clean
 
 all: final views
 
@@ -33,6 +33,11 @@ function:
 # four-state reset simulation
 xcheck:
 	scripts/xcheck.sh
+
+# cells and area of each unit, synthesized without flattening
+unit-cells:
+	mkdir -p build/unit_cells
+	cd build/unit_cells && yosys -q -l yosys.log -c $(CURDIR)/scripts/unit_cells.tcl
 
 include flow/flow.mk
 include scripts/checks.mk

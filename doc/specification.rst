@@ -933,6 +933,129 @@ stages of a synchronizer stay next to each other in their chain, so a first stag
 own second stage and no chain ends on a first stage. A buffer from the last flop of each chain
 replaces the tie cell on its ``scan_out``.
 
+Size
+----
+
+The requirements treat every cell count as an estimate until trial synthesis. The plan estimated
+about 44,000 synthesized cells at 3 lanes against a target of 48,000 placed cells, and trial
+synthesis of the full function at that lane count gave 114,924 cells on the first RTL (2e2e3da)
+and 99,176 once the RTL was restructured for timing (4860bd9). No lane count within 3 to 6 comes
+near the target, so the block is built at ``LANES`` = 3 and its planned size is about 100,000
+synthesized cells. The clock tree, timing and hold repair and the scan-input delay cells bring it
+to about 120,000 after routing (121,077 in the routed design of e199684). The function stays
+whole at this size, and no cell is added to reach a count.
+
+Two things account for most of the difference. Every flop that the flow may use has only an
+inverted output (DFFHQN, and SDFH after scan insertion), so an inverter follows most of them, and
+the flat netlist of 4860bd9 holds 8,667 inverters beside its 14,830 flops. The units are also
+larger than estimated. A lane alone is 7,513 cells against 6,000, and a lane added grows the block
+by more, since each lane brings its own operand selection, tree inputs and two rounders. Going
+from 3 to 4 lanes added 14,918 cells on the first RTL (2e2e3da) and 11,534 at 4860bd9 (110,710
+cells at 4 lanes). In the table below the operand network, the tree, the LS unit with the pilot
+sums, the state registers and the interpolator with its output FIFO each come out four to eight
+times their estimate.
+
+The table gives each unit's share at 4860bd9. It comes from ``make unit-cells``, which runs the
+flow's synthesis steps on the same cell libraries but keeps every module, and prints one row per
+module. The rows here group those modules into the units of the plan, and the last column is the
+plan's estimate at 3 lanes. Since nothing is optimized across module ports, the modules add up to
+112,150 cells against 99,176 for the flat netlist, and 5,110 of the 12,974 extra cells are
+inverters (13,777 against 8,667). The shares are therefore close but not exact.
+
+.. list-table:: Cells by unit at ``LANES`` = 3, synthesized by module (4860bd9)
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - instances
+     - cells
+     - share
+     - estimate
+   * - ingress
+     - ``che_ingress``, ``che_pilot_port``, ``che_pilot_ctrl``, ``che_start_ctrl``
+     - 1
+     - 2,253
+     - 2.0%
+     - 700
+   * - Gold generator and descrambler
+     - ``che_gold``, ``che_gold_jump``, ``che_descrambler``
+     - 1
+     - 2,677
+     - 2.4%
+     - 1,900
+   * - corner-turn
+     - ``che_corner_turn``
+     - 1
+     - 5,709
+     - 5.1%
+     - 5,000
+   * - operand network
+     - ``che_operand``
+     - 1
+     - 10,765
+     - 9.6%
+     - 2,625
+   * - lanes
+     - ``che_lane``
+     - 3
+     - 22,539
+     - 20.1%
+     - 18,000
+   * - reduction tree with its 10 rounders
+     - ``che_tree``, ``che_round``
+     - 1
+     - 11,014
+     - 9.8%
+     - 1,875
+   * - gain unit
+     - ``che_gain``, ``che_recip_table``
+     - 1
+     - 3,700
+     - 3.3%
+     - 2,500
+   * - LS unit and pilot sums
+     - ``che_ls``, ``che_pilot_sums``
+     - 1
+     - 10,692
+     - 9.5%
+     - 2,500
+   * - tracker and covariance state
+     - ``che_state``
+     - 1
+     - 18,626
+     - 16.6%
+     - 3,000
+   * - interpolator and egress
+     - ``che_interp``, ``che_egress``
+     - 1
+     - 13,570
+     - 12.1%
+     - 1,800
+   * - sequencer and core
+     - ``che_sequencer``, ``che_core``
+     - 1
+     - 3,280
+     - 2.9%
+     - 1,500
+   * - register file, crossings and memory commands
+     - ``che_regfile*``, ``che_sync2``, ``che_reset_sync``, ``che_command``
+     - 1
+     - 5,817
+     - 5.2%
+     - 2,800
+   * - SRAM wrappers with the six macros, root gates and top level
+     - ``che_sram_*``, ``che_root_gates``, ``che_clock_gate``, ``che``
+     - 6 wrappers
+     - 1,508
+     - 1.3%
+     - not estimated
+   * - total
+     -
+     -
+     - 112,150
+     - 100%
+     - 44,200
+
 Floorplan
 ---------
 
