@@ -72,6 +72,11 @@ export POST_GLOBAL_PLACE_TCL = $(CHE_FLOW)/scan_stitch.tcl
 export CHE_SCAN_BUFFER = BUFx2_ASAP7_75t_L
 export CHE_SYNC_PATTERN = *sync_stage*
 export PLACE_DENSITY = 0.55
+# Slew and capacitance are repaired with margin under Liberty's limits, here and on the
+# global-route parasitics: the extracted wires of the routed design came out slower, and 311
+# pins were over the 320 ps slew limit at sign-off with no margin.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 20
 export POST_DETAIL_PLACE_TCL = $(CHE_FLOW)/place_connect.tcl
 
 # Clock tree, routing and the final stages

@@ -5,11 +5,11 @@
 #
 # The package's bumps over the block lie on a 50 um grid for each rail, the two rails' grids
 # offset by 25 um from each other, as 16 um square pads on M9. Each rail's grid follows its own
-# M9 straps, which the power grid sets 50 um apart, so its bumps sit where its M8 and M9 straps
-# cross. Only pads that lie wholly on the die count. The feed points are the points of the
-# rail's own M9 straps under each pad, every 2 um along the strap's centre line. A pad that
-# covers no strap of its rail is an error, and so are a rail with no bump and grids that are
-# not 25 um apart.
+# groups of M9 straps, which the power grid sets 50 um apart, so each bump sits over a group.
+# Only pads that lie wholly on the die count. The feed points are the points of the rail's own
+# M9 straps under each pad, every 2 um along each strap's centre line. A pad that covers no
+# strap of its rail is an error, and so are a rail with no bump and grids that are not 25 um
+# apart.
 set pitch 50.0
 set pad 16.0
 set step 2.0
@@ -55,12 +55,16 @@ foreach name $rails {
   if {![llength $boxes]} {
     utl::error FLW 961 "Supply net $name has no M9 straps."
   }
-  # the grid's offset from the core's corner, from the straps' centre lines
-  set offset 1e9
+  # the grid's offset from the core's corner: the middle of the rail's group of straps
+  set low 1e9
+  set high -1e9
   foreach box $boxes {
     set origin [expr {[$box getDX] >= [$box getDY] ? $cy0 : $cx0}]
-    set offset [expr {min($offset, fmod([che_centre $box $dbu] - $origin, $pitch))}]
+    set position [expr {fmod([che_centre $box $dbu] - $origin, $pitch)}]
+    set low [expr {min($low, $position)}]
+    set high [expr {max($high, $position)}]
   }
+  set offset [expr {($low + $high) / 2}]
   lappend offsets $offset
 
   set points {}
