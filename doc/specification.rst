@@ -1174,7 +1174,11 @@ Power grid and routing layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Signals route on M2 to M7, and M1 is used only inside the cells. M8 and M9 carry power only, and
-the block's supply pins are its M9 straps.
+the block's supply pins are its M9 straps. The package's bumps over the block lie on a 50 um grid
+for each rail, as 16 um pads on M9. The VSS bumps sit 11.7 um from the core's corner in both
+directions and the VDD bumps 25 um further on, which puts 15 bumps of each rail on the die (five
+columns of three). Under every bump column lies a group of M9 straps of its rail, and the
+analysis feeds each rail only at the points of those straps under its pads.
 
 .. list-table::
    :header-rows: 1
@@ -1192,17 +1196,65 @@ the block's supply pins are its M9 straps.
      - straps, a VDD and a VSS strap side by side
      - 0.288 um, a pair every 5.4 um
    * - M7
-     - straps under the M9 straps only, which carry the via stacks from M6 to M8
-     - 0.544 um
-   * - M8, M9
+     - straps from M8 down to M6, between the signal tracks
+     - 0.544 um, one of each rail every 25 um
+   * - M8
      - straps, VDD and VSS in turn
-     - 1.6 um, every 25 um
+     - 1.8 um, one of each rail every 10 um
+   * - M9
+     - a group of three straps of one rail under each bump column
+     - 1.8 um, 5.8 um apart in the group, a group of each rail every 50 um
    * - M5 over each SRAM
      - straps down to the macro's M4 supply pins, crossed by the core's M6 straps
      - 0.12 um every 2.16 um
 
-Each supply thus has an M8 and an M9 strap every 50 um in both directions, under the package
-bumps. Static IR drop must stay within 3% on each rail, with 2.5 mW for each fakeram_256x128 and
-1.5 mW for each other macro.
+The kit allows M8 and M9 straps up to 2 um wide and wide M9 needs 1 um of spacing, so the straps
+stay at 1.8 um and more metal comes from more straps. The M7 straps take 4.4% of the layer, and
+signals used 2.8% of M7 in the global route of 8638319.
+
+Static IR drop must stay within 3% (21 mV) on each rail. We size the grid with the testbench's
+sustained workload, 49.7 mW at TT on the database of e199684, with 2.5 mW for each
+fakeram_256x128 and 1.5 mW for each other macro. At 0.7 V each rail carries 71 mA, on average
+1.6 uA/um² over the die's 43,559 um², so a 50 um square around a bump draws about 4 mA. The
+sign-off sheet resistances are 0.38 ohm/sq on M6 and 0.401 ohm/sq on M7 to M9, which gives
+0.74 ohm/um for an M7 strap, 1.3 ohm/um for an M6 strap and 0.22 ohm/um for a 1.8 um strap.
+
+The first grid (e199684) had M8 and M9 straps of 1.6 um, one of each rail every 50 um, and M7
+straps only under the M9 straps. An M8 strap therefore met M7 only under a bump, and each M7
+strap carried the current of its 50 um column for 25 um on either side of the bump, about
+2 mA x 0.74 ohm/um x 25 um / 2 = 19 mV at the end of the run, close to the whole budget. East
+of the last VSS column (x = 213.9 um) the cells had only M6 for the last 48 um of the die, and
+the taps memory sits there. The new grid shortens every one of these paths:
+
+- M7 has a strap of each rail every 25 um and meets M8 every 10 um, so an M7 segment carries
+  0.4 mA over 10 um (under 0.5 mV) and no cell is more than 12.5 um from M7 along M6.
+- M8 has a strap of each rail every 10 um, and each carries its 10 um band between two bump
+  columns (about 1 mV at mid-span). The cells east of the last VSS column reach it on M8, about
+  4 mV over the 48 um.
+- Three M9 straps per bump give 5.4 um of M9 (0.074 ohm/um, about 2 mV along the column) and
+  27 feed points per bump instead of 9.
+
+An experiment on the routed database of e199684 measured both grids with the placement unchanged,
+sign-off's instance powers and resistances and the same solve as sign-off's IR check (run record
+"IR drop of the power grid, experiment on the routed database"). With the first grid it repeated
+sign-off's figures exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - first grid (sign-off of e199684)
+     - new grid (experiment)
+   * - VSS
+     - 39.8 mV (5.69%), at the taps memory
+     - 14.6 mV (2.09%), at the clock root buffers near (102, 114) um
+   * - VDD
+     - 25.4 mV (3.63%), at the taps memory
+     - 9.4 mV (1.35%), at LS buffer 0 on the west edge
+
+The block thus uses about 2.1% of the 3% on VSS and 1.35% on VDD, and the rest (about 6 mV and
+11 mV) is left to the parent's grid and the package, because the drops of the two levels add.
+These figures come from the experiment, and the sign-off figure of the next routed run will
+replace them.
 
 Cells are LVT, and SLVT may repair critical paths up to 35% of all cells.

@@ -128,3 +128,13 @@ Synthesis rows are timed with ideal clocks and no wires. Area is standard cells 
      - 0
      - 7 router violations; sign-off drc 2 markers, 1 short
      - 22,786 (16,655 cells, 6,131 macros)
+   * - `IR drop of the power grid, experiment on the routed database <2026-12-25-ir-grid.rst>`_ (first grid VSS 5.69%, VDD 3.63%; new grid VSS 2.09%, VDD 1.35%)
+     - e199684 (routed database), grid rebuilt
+     - IR experiment on the routed database
+     - 121,077
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
