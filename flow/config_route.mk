@@ -14,6 +14,8 @@ export CHE_PORT_CLOCK_TOLERANCE = 15
 export CHE_PORT_CLOCK_BUFFER = BUFx2_ASAP7_75t_L
 export CHE_SETUP_REPAIR_ITERATIONS = 300
 export CHE_HOLD_REPAIR_ITERATIONS = 1500
+# Shift constraints, for the hold repair in shift after the functional one
+export CHE_SHIFT_SDC := $(CHE_CONSTRAINTS)/che_shift.sdc
 
 # Global routing on M2 to M7, with capacity set per layer, antenna repair and our own
 # bounded timing repair
@@ -24,6 +26,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # from the resizer; they are placed by flow/scan_hold.tcl alone.
 export CHE_SCAN_HOLD_BUFFER = HB4xp67_ASAP7_75t_L
 export CHE_SCAN_HOLD_DELAY_PS = 28
+# Scan inputs get half the functional hold margin: once the chains follow the tree, neighbours
+# share a leaf buffer, so the skew between them, the estimate's main unknown, is nearly zero.
+export CHE_SCAN_HOLD_MARGIN = 10
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -1,6 +1,8 @@
 # Clock tree completion: SRAM clocks, port registers, constraints on the built tree and repair
 source [file join [file dirname [info script]] route_summary.tcl]
 source [file join [file dirname [info script]] scan_hold.tcl]
+source [file join [file dirname [info script]] scan_restitch.tcl]
+source [file join [file dirname [info script]] shift_hold.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -289,13 +291,17 @@ che_stage_summary cts_before_repair
 
 # Repair at both corners, then legalize. Setup repair stops after CHE_SETUP_REPAIR_ITERATIONS:
 # the logic itself misses the period, and a full pass over some 19,000 failing endpoints
-# gains a few ps an hour. Scan inputs then get their own delay cells, and the stock hold
-# repair, left with the functional paths, stops after CHE_HOLD_REPAIR_ITERATIONS.
+# gains a few ps an hour. The chains then follow the tree, scan inputs get their own delay
+# cells, and the stock hold repair, left with the functional paths, stops after
+# CHE_HOLD_REPAIR_ITERATIONS. Hold in shift comes last.
 log_cmd repair_timing -setup -setup_margin 0 -repair_tns 0 \
   -max_iterations $::env(CHE_SETUP_REPAIR_ITERATIONS) -verbose
+che_scan_restitch
+log_cmd estimate_parasitics -placement
 che_scan_hold cts 3 -placement
-log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+che_functional_hold repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -max_iterations $::env(CHE_HOLD_REPAIR_ITERATIONS) -verbose
+che_shift_hold cts -placement
 log_cmd detailed_placement
 check_placement -verbose
 # Supply pins of the cells that the tree and the repairs added

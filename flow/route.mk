@@ -1,5 +1,7 @@
 # Clock tree, routing, GDS and hand-off views of che
 
+include flow/config_drt.mk
+
 CTS_ODB = $(CHE_RESULTS)/4_cts.odb
 GRT_ODB = $(CHE_RESULTS)/5_1_grt.odb
 ROUTED_ODB = $(CHE_RESULTS)/5_route.odb
@@ -31,9 +33,11 @@ $(PLACED_ODB): $(CHE_STAMPS)/place.sha
 	$(MAKE) place
 
 $(CHE_STAMPS)/cts.sha: FORCE
-	$(call che_stamp,flow/config_route.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_hold.tcl flow/route_summary.tcl)
+	$(call che_stamp,flow/config_route.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_hold.tcl \
+		flow/scan_restitch.tcl flow/shift_hold.tcl constraints/che_shift.sdc flow/route_summary.tcl)
 $(CHE_STAMPS)/grt.sha: FORCE
-	$(call che_stamp,flow/config_route.mk flow/route_layers.tcl flow/route_repair.tcl flow/scan_hold.tcl flow/route_summary.tcl)
+	$(call che_stamp,flow/config_route.mk flow/route_layers.tcl flow/route_repair.tcl flow/scan_hold.tcl \
+		flow/shift_hold.tcl constraints/che_shift.sdc flow/route_summary.tcl)
 $(CHE_STAMPS)/route.sha: FORCE
 	$(call che_stamp,flow/config_route.mk flow/config_drt.mk)
 $(CHE_STAMPS)/final.sha: FORCE
@@ -46,7 +50,8 @@ $(GRT_ODB): $(CTS_ODB) $(CHE_STAMPS)/grt.sha
 	$(CHE_ORFS_LATE) do-5_1_grt
 
 $(ROUTED_ODB): $(GRT_ODB) $(CHE_STAMPS)/route.sha
-	$(CHE_ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(CHE_ORFS_LATE) NUM_CORES=$(CHE_DRT_THREADS) do-5_2_route
+	$(CHE_ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FINAL_ODB): $(ROUTED_ODB) $(CHE_STAMPS)/final.sha
 	$(CHE_ORFS_LATE) do-finish

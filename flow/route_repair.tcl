@@ -2,6 +2,7 @@
 # failing endpoint would not finish
 source [file join [file dirname [info script]] route_summary.tcl]
 source [file join [file dirname [info script]] scan_hold.tcl]
+source [file join [file dirname [info script]] shift_hold.tcl]
 
 log_cmd global_route -start_incremental
 repair_design_helper
@@ -15,8 +16,9 @@ che_scan_hold grt 2 -global_routing
 # CHE_HOLD_REPAIR_ITERATIONS, since it otherwise keeps working on endpoints that it can't
 # mend without a setup loss.
 log_cmd estimate_parasitics -global_routing
-log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+che_functional_hold repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -max_iterations $::env(CHE_HOLD_REPAIR_ITERATIONS) -verbose
+che_shift_hold grt -global_routing
 log_cmd detailed_placement
 # Supply pins of the cells that the tree and the repairs added
 log_cmd global_connect

@@ -35,7 +35,7 @@ proc che_scan_hold {stage rounds parasitics} {
     utl::error FLW 952 "No cell $::env(CHE_SCAN_HOLD_BUFFER) for scan-input hold."
   }
   set step $::env(CHE_SCAN_HOLD_DELAY_PS)
-  set margin $::env(HOLD_SLACK_MARGIN)
+  set margin $::env(CHE_SCAN_HOLD_MARGIN)
   set scan_inputs {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -71,4 +71,14 @@ proc che_scan_hold {stage rounds parasitics} {
   }
   utl::info FLW 954 "$stage: $added scan-input delay cells."
   return $added
+}
+
+# The stock hold repair works to the functional margin, which is twice the scan inputs' own, so
+# it would buffer every scan input between the two. The scan inputs' hold checks are set aside
+# while it runs; CMD is the repair command.
+proc che_functional_hold {args} {
+  set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == SI"]
+  set_false_path -hold -to $scan_inputs
+  log_cmd {*}$args
+  unset_path_exceptions -hold -to $scan_inputs
 }
