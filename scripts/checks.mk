@@ -64,10 +64,19 @@ check-clock-skew:
 		$(CHECK_OPENROAD) scripts/clock_skew.tcl > $(CHECK_WORK)/clock_skew_$(corner).log 2>&1 || failed=1; \
 		grep -v '^\[' $(CHECK_WORK)/clock_skew_$(corner).log;) exit $$failed
 
+# Idle and full-load windows of the workload on the netlist. `make power` adds SS and writes the
+# hand-off report from the same activity, which it reuses while the netlist and bench are unchanged.
+POWER_VIEWS ?= build/views/power
+idle_power = CHECK_LIBS_TT="$(call check_libs,TT)" CHECK_LIBS_SS="$(call check_libs,SS)" CHECK_LEFS="$(CHECK_LEFS)" \
+	CHECK_SDC=$(CHECK_SDC) python3 scripts/idle_power.py --work $(CHECK_WORK)/idle_power --netlist $(CHECK_NETLIST) \
+	--spef $(CHECK_SPEF) --models $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) --threads $(CHECK_THREADS)
+
+.PHONY: power
 check-idle-power: $(CHECK_CELL_MODELS)
-	CHECK_LIBS="$(call check_libs,TT)" CHECK_DB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(CHECK_SDC) \
-		CHECK_WIRE_RC=$(CHECK_WIRE_RC) python3 scripts/idle_power.py --work $(CHECK_WORK)/idle_power \
-		--netlist $(CHECK_NETLIST) --models $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) --threads $(CHECK_THREADS)
+	$(idle_power)
+
+power: $(CHECK_CELL_MODELS)
+	$(idle_power) --reuse --corners TT SS --report $(POWER_VIEWS)
 
 # Each check on its bad case in tests/cases, where it must fail with its own FAIL line
 CHECK_CASES = tests/cases
@@ -89,8 +98,8 @@ own-checks-selftest: $(CHECK_CELL_MODELS)
 	@$(call expect_fail,clock_skew,CHECK_CORNER=SS CHECK_LIBS="$(call check_libs,SS)" CHECK_LEFS="$(CHECK_LEFS)" \
 		CHECK_NETLIST=$(CHECK_CASES)/clock_skew/sram_clock_late.v \
 		CHECK_SDC=$(CHECK_CASES)/clock_skew/sram_clock_late.sdc $(CHECK_OPENROAD) scripts/clock_skew.tcl)
-	@$(call expect_fail,idle_power,CHECK_LIBS="$(call check_libs,TT)" CHECK_LEFS="$(CHECK_LEFS)" \
-		CHECK_NETLIST=$(CHECK_CASES)/idle_power/gate_left_open.v CHECK_SDC=$(CHECK_CASES)/idle_power/gate_left_open.sdc \
-		python3 scripts/idle_power.py --work $(CHECK_SELFTEST)/idle_power --least-annotated-pct 0 \
-		--idle-saif $(CHECK_CASES)/idle_power/idle.saif --load-saif $(CHECK_CASES)/idle_power/load.saif)
+	@$(call expect_fail,idle_power,CHECK_LIBS_TT="$(call check_libs,TT)" CHECK_LEFS="$(CHECK_LEFS)" \
+		CHECK_SDC=$(CHECK_CASES)/idle_power/gate_left_open.sdc python3 scripts/idle_power.py \
+		--work $(CHECK_SELFTEST)/idle_power --netlist $(CHECK_CASES)/idle_power/gate_left_open.v \
+		--least-annotated-pct 0 --idle-saif $(CHECK_CASES)/idle_power/idle.saif --load-saif $(CHECK_CASES)/idle_power/load.saif)
 	@echo "own checks: every bad case failed"

@@ -23,3 +23,21 @@ module power_window;
   end
 
 endmodule
+
+// The netlist's scan flop for Verilator, in place of the kit's table primitive, which Verilator
+// evaluates on every change of any input and so runs the whole netlist at each step. Its pins get
+// their activity from the nets of che, so it is left out of the trace.
+/* verilator tracing_off */
+module SDFHx1_ASAP7_75t_L (
+  output logic QN,
+  input  logic D,
+  input  logic SE,
+  input  logic SI,
+  input  logic CLK
+);
+
+  always_ff @(posedge CLK) begin
+    QN <= !(SE ? SI : D);
+  end
+
+endmodule
