@@ -652,14 +652,20 @@ SRAMs, whose timing views are typical only.
      - 0
      - operation
    * - ``shift``
+     - free
      - 1
-     - 1
-     - every scan flop shifts, every clock gate is transparent, both resets come straight from their
-       ports
+     - every clock gate is transparent and both resets come straight from their ports; with
+       ``scan_en`` at 1 every scan flop shifts, and at 0 the flops capture
 
-Each mode's constraints fix ``scan_en`` and ``test_mode`` by case analysis. The constraints that
-the flow uses for implementation leave both free, so that placement and clock-tree repair also
-see the shift paths.
+The ``func`` constraints fix both test inputs at 0 by case analysis. The ``shift`` constraints fix
+only ``test_mode`` at 1 and leave ``scan_en`` free with the 5 ns budget of the test ports, so that
+the shift paths, the capture paths and the scan-enable tree (one net to every scan flop, about
+14,800 loads) are all timed at 100 MHz. The constraints that the flow uses for implementation
+leave ``scan_en`` free and hold ``test_mode`` at 0 (the reason stands in the constraints file).
+Because that gives away the reset bypass of shift, the clock-tree and global-route stages repair
+hold once more under the ``shift`` constraints after the functional repair, with the functional
+exceptions on ``rst_n`` and ``presetn`` taken off for that repair, and then read the flow's
+constraints again.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -932,6 +938,21 @@ ends lie near its ports on the south edge. The ``pclk`` flops form chain 15 in t
 stages of a synchronizer stay next to each other in their chain, so a first stage feeds only its
 own second stage and no chain ends on a first stage. A buffer from the last flop of each chain
 replaces the tie cell on its ``scan_out``.
+
+Once the clock tree is built, each chain is stitched again along the tree. It keeps its flops,
+but takes them leaf net by leaf net: the flops on one leaf buffer follow each other, and the
+groups come in the order of their mean position in the first chain, so both ends stay near the
+ports. A synchronizer's stages stay together. Neighbours in a chain then share a leaf buffer, and
+the skew between them, which decided most scan-input hold misses, is nearly zero. On the
+placement of ca06e6b this left 1,040 of 14,830 scan inputs under the hold margin where 11,815 had
+been, and 1,184 delay cells where 13,389 had been (run record *Clock tree and global route of the
+restitched chains*).
+
+A scan input still under its margin gets HB4 delay cells in front of it, and no other path is
+touched. The margin is 10 ps, half the functional 20 ps. Sign-off adds 8 ps of hold uncertainty
+and the 5% derate on top of the flow's figure, and what the flow cannot foresee on a path between
+two flops on one leaf net is mostly the wire between them, a few ps at the fast corner. The stock
+hold repair, which works to the functional margin, has the scan inputs set aside while it runs.
 
 Size
 ----

@@ -138,3 +138,13 @@ Synthesis rows are timed with ideal clocks and no wires. Area is standard cells 
      - not run
      - not run
      - not run
+   * - `Clock tree and global route of the restitched chains <2026-12-25-restitch.rst>`_ (flow constraints; scripts of dbb4ee9 in a first form)
+     - placement of ca06e6b
+     - global route
+     - 115,796
+     - -43.7
+     - -4.0
+     - +12.9 (fast), +22.0 (slow)
+     - 0
+     - not run
+     - not recorded
