@@ -7,6 +7,10 @@ export PRE_CTS_TCL = $(CHE_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(CHE_FLOW)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CHE_FLOW_SDC := $(SDC_FILE)
+# The builder's delay chains in front of the ungated register trees are trimmed to the mean
+# arrival in whole buffers of CTS_BUF_LIST, each about 23 ps at the slow corner.
+export CHE_CHAIN_BUFFER = $(CTS_BUF_LIST)
+export CHE_CHAIN_STEP_PS = 23.3
 export CHE_SRAM_CLOCK_LEAD = 60
 export CHE_SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export CHE_PORT_PATTERNS = pilot_* est_* tmr_*

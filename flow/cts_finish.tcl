@@ -3,11 +3,13 @@ source [file join [file dirname [info script]] route_summary.tcl]
 source [file join [file dirname [info script]] scan_hold.tcl]
 source [file join [file dirname [info script]] scan_restitch.tcl]
 source [file join [file dirname [info script]] shift_hold.tcl]
+source [file join [file dirname [info script]] clock_chains.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 log_cmd estimate_parasitics -placement
+che_trim_delay_chains
 
 proc che_net_driver {net} {
   foreach iterm [$net getITerms] {
