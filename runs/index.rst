@@ -148,3 +148,13 @@ Synthesis rows are timed with ideal clocks and no wires. Area is standard cells 
      - 0
      - not run
      - not recorded
+   * - `Leaf balance on the global route, not kept <2026-12-25-leaf-balance.rst>`_ (flow constraints)
+     - placement of ca06e6b, tree of the restitched-chains run
+     - global route, scratch session
+     - 113,497
+     - -107.2
+     - -51.8
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
