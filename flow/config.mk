@@ -45,7 +45,11 @@ export ADDER_MAP_FILE =
 export CHE_CLOCK_GATE = ICGx1_ASAP7_75t_L
 export CHE_CLOCK_GATE_MIN_FLOPS = 4
 
-# Floorplan: outline from the synthesized area, scan flops, SRAMs, taps and the power grid
+# Floorplan: outline from the synthesized area, scan flops, SRAMs, taps and the power grid.
+# The outline is fixed at RTL freeze (7e2d535), where 46% utilization of the synthesized netlist
+# gave it; a later RTL change moves the synthesized area but not the outline.
+export DIE_AREA = 0 0 261.900 166.320
+export CORE_AREA = 2.160 2.160 259.740 164.160
 export CHE_UTILIZATION = 46
 export CHE_ASPECT = 1.6
 export CHE_CORE_MARGIN = 2.16

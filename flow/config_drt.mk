@@ -1,13 +1,13 @@
 # Detailed-routing settings of che
 
 # Detailed routing: the router stops after iteration CHE_DRT_ITERATIONS, counted from 0, or
-# earlier once it has no violation left. On 12 threads an earlier route of this design took
-# 1 h 46 min and 43 GB of the machine's 47 GB to the end of iteration 5, from 38,332 violations
-# after iteration 0 to 7, and was still converging. The limit now leaves room to converge, and
-# the router runs on CHE_DRT_THREADS threads, whose workers' memory then stays well inside the
-# machine. The antenna rounds after the route (each a further route) are left out: the router's
-# own antenna check found no violation there. Give CHE_DRT_ITERATIONS= (empty) on make's command
-# line for the stock limit and the antenna rounds.
+# earlier once it has no violation left. On 12 threads the route of e199684 took 1 h 46 min and
+# 43 GB of the machine's 47 GB to the end of iteration 5 and was still converging. On 10 threads
+# the route of dbb4ee9 took 1 h 45 min and 42 GB to iteration 20, and held 1 violation from
+# iteration 8 on; the memory hardly follows the thread count, so nothing else of size may run
+# beside the router. The antenna rounds after the route (each a further route) are left out: the
+# router's own antenna check found no violation there. Give CHE_DRT_ITERATIONS= (empty) on
+# make's command line for the stock limit and the antenna rounds.
 CHE_DRT_THREADS ?= 10
 CHE_DRT_ITERATIONS ?= 20
 ifneq ($(CHE_DRT_ITERATIONS),)
