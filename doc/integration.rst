@@ -4,14 +4,16 @@ Integration notes
 The modem carries two ``che`` blocks, one per 100 MHz downlink carrier. Each is a flat hard block
 with its own clocks, resets, APB slave, scan chains and supply pins, and the two instances share
 nothing, so every rule here applies to each of them. The figures come from the routed design of
-e199684 and the hand-off views that ``make views`` wrote from it (run record *Detailed routing to
-GDS and the first whole sign-off run*). That design is not signed off (section Sign-off state), and
-the next routed run will replace every figure marked e199684.
+dbb4ee9, which is the placement of 6858f45 with the clock-tree, routing and constraint scripts of
+dbb4ee9, and from the hand-off views that ``make views`` and ``make power`` wrote from it. That
+design is not signed off (section Sign-off state), and the next routed run will replace every
+figure marked dbb4ee9.
 
 Views
 -----
 
-``make views`` writes the hand-off set into ``build/views/``.
+``make views`` writes the hand-off set into ``build/views/``, and ``make power`` adds the power
+report.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +27,7 @@ Views
        kit's fakeram macros have no layout
    * - abstract
      - ``che.lef``
-     - ``CLASS BLOCK``, outline, pins, and obstructions over the whole die on every layer from M1
-       to M9
+     - ``CLASS BLOCK``, outline, pins, and obstructions over the die on every layer from M1 to M9
    * - timing models
      - ``che_slow.lib``, ``che_fast.lib``
      - SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each written from the functional constraints with
@@ -38,22 +39,31 @@ Views
      - ``che_func.sdc``, ``che_shift.sdc``
      - one file per mode, with the port delays referred to the register nearest the mean clock
        arrival
+   * - power
+     - ``power/che_power.rpt``, ``power/che_power.json``
+     - power at idle and at full load, at TT and SS, by group (section Power)
 
-The views of e199684 were not checked against a top level.
+The views of dbb4ee9 were not checked against a top level.
 
 Outline and pins
 ----------------
 
 The die is 261.90 x 166.32 um (43,559 um²) and the core lies 2.16 um inside every edge (257.58 x
-162.00 um). The outline was fixed at RTL freeze and stays the same from run to run. The abstract
-obstructs the whole die on every layer up to M9, so the parent routes nothing across the block and
-connects only to its pins.
+162.00 um). The outline was fixed at RTL freeze, and the flow's configuration now sets it in
+``DIE_AREA`` and ``CORE_AREA``, so it stays the same from run to run. No routed run has used that
+setting yet. The run of dbb4ee9 came out 262.116 x 166.320 um (43,595 um², core 257.796 x
+162.00 um), because its floorplan recomputed the outline from the synthesized area. Its views and
+the east-edge pin positions below have that width.
+
+The abstract obstructs every layer up to M9, so the parent routes nothing across the block and
+connects only to its pins. Note that in the LEF of dbb4ee9 the obstructions end at y = 165.569 um,
+which leaves a 0.75 um strip open along the north edge.
 
 The block has 422 signal pins and no pin on the north edge. Pilots come in from the demapper on
 the west edge, estimates leave on the east edge, and the timer, APB, clock, reset and test pins
-are on the south edge. Positions are in um from the die's south-west corner, as the LEF of e199684
-has them. The flow keeps every group inside its region of the edge (the specification, section
-Pins), while the exact places follow the pin placement of each run.
+are on the south edge. Positions are pin centres in um from the die's south-west corner, as the
+LEF of dbb4ee9 has them. The flow keeps every group inside its region of the edge (the
+specification, section Pins), while the exact places follow the pin placement of each run.
 
 .. list-table::
    :header-rows: 1
@@ -62,18 +72,18 @@ Pins), while the exact places follow the pin placement of each run.
      - ports
      - pins
      - layer
-     - position (e199684)
+     - position (dbb4ee9)
    * - west
      - ``pilot_valid``, ``pilot_ready``, ``pilot_first``, ``pilot_slot[4:0]``,
        ``pilot_symbol[3:0]``
      - 12
      - M4
-     - y 74.4 to 77.4
+     - y 76.6 to 77.7
    * - west
      - ``pilot_data[95:0]``
      - 96
-     - 76 on M4, 20 on M6
-     - y 46.3 to 77.7
+     - 65 on M4, 31 on M6
+     - y 29.7 to 61.5
    * - east
      - ``est_valid``, ``est_ready``, ``est_last``, ``est_port[1:0]``, ``est_sc[11:0]``
      - 17
@@ -88,32 +98,32 @@ Pins), while the exact places follow the pin placement of each run.
      - ``tmr_*`` (9 ports)
      - 50
      - M5
-     - x 66.6 to 71.4
+     - x 66.6 to 71.3
    * - south
      - ``rst_n``, ``test_mode``, ``scan_en``
      - 3
      - M5
-     - x 118.1 to 118.3
+     - x 118.2 to 118.4
    * - south
      - ``clk``
      - 1
      - M5
-     - x 131.0
+     - x 131.1
    * - south
      - ``presetn``, ``pclk``
      - 2
      - M5
-     - x 131.1 to 131.2
+     - x 131.2 to 131.3
    * - south
      - ``apb_*`` (8 ports)
      - 81
      - M5
-     - x 143.9 to 151.8
+     - x 144.0 to 160.0
    * - south
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - 32
      - M5
-     - x 10.7 to 251.2, in pairs at the chain ends (section Scan)
+     - x 10.7 to 251.5, in pairs at the chain ends (section Scan)
    * - top
      - ``VDD``, ``VSS``
      - 2
@@ -148,23 +158,23 @@ at these points:
 Each instance must be placed so that the chip's bumps of each rail fall on these points, because
 the IR figures below hold only for them. A mirrored instance takes its points mirrored with it.
 
-Under each bump column the flow's grid puts a group of M9 straps of that rail, 13.4 um across and
-centred on the column, with M8 straps of both rails every 10 um below them. One more ``VSS`` strap
-lies near the east edge, left from a group whose column falls off the die. The views of e199684
-were made with the earlier grid, which has a single 1.6 um M9 strap on each column (``VSS`` from
-x = 13.06 to 14.66 um and every 50 um from there, ``VDD`` 25 um east of each) and M8 straps every
-50 um. The LEF of the next routed run will list the groups.
+Under each bump column the flow's grid puts a group of three M9 straps of that rail, each 1.8 um
+wide on a 5.8 um pitch, so the group is 13.4 um across and centred on the column. M8 straps of
+both rails run every 10 um below them. In the LEF of dbb4ee9 the ``VSS`` groups span x = 7.16 to
+20.56 um and every 50 um from there, and the ``VDD`` groups lie 25 um east of each. One more
+``VSS`` strap (x = 257.16 to 258.96 um) lies near the east edge, left from a group whose column
+falls off the die.
 
 The sign-off's IR check feeds each rail at points every 2 um along its own M9 straps under each
-pad, taken as ideal supplies. It therefore gives the drop inside the block alone, and the drop in
-the package and bumps comes on top of it. The check is static, at the typical corner (0.7 V), on
-the power of the testbench's workload in ``func`` (49.72 mW at TT in e199684), with 2.5 mW added
-for each 256x128 SRAM and 1.5 mW for each other one.
+pad (405 points per rail), taken as ideal supplies. It therefore gives the drop inside the block
+alone, and the drop in the package and bumps comes on top of it. The check is static, at the
+typical corner (0.7 V), on the power of the testbench's workload in ``func`` (49.45 mW at TT in
+dbb4ee9), with 2.5 mW added for each 256x128 SRAM and 1.5 mW for each other one.
 
-The share of the 3% per rail that the block uses is pending the next routed run's figure. In
-e199684, with the earlier grid, the block alone dropped 5.69% (39.8 mV) on ``VSS`` and 3.63%
-(25.4 mV) on ``VDD``, both at the taps memory on the east edge, which is more than the whole
-limit.
+In the routed design of dbb4ee9 the block alone drops 2.05% (14.3 mV) on ``VSS``, worst at the
+tracker memory, and 1.34% (9.4 mV) on ``VDD``, worst at the first LS memory on the west edge. The
+block therefore uses about 2.05% of the 3% per rail and leaves the rest, about 0.95% (6.7 mV), to
+the parent's grid, bumps and package.
 
 Clocks
 ------
@@ -187,32 +197,32 @@ variation (the specification, section Clocks and modes).
    * - ``clk``
      - 983.04 MHz
      - 100 MHz
-     - 15.2 fF
-     - 339.4 to 614.3 ps
-     - 487.9 ps
-     - 211.3 to 407.9 ps
-     - 287.8 ps
+     - 13.9 fF
+     - 304.9 to 478.5 ps
+     - 452.6 ps
+     - 186.2 to 299.0 ps
+     - 266.2 ps
    * - ``pclk``
      - 200 MHz
      - 100 MHz
-     - 16.4 fF
-     - 219.5 to 328.6 ps
-     - 324.0 ps
-     - 138.2 to 220.1 ps
-     - 193.4 ps
+     - 15.9 fF
+     - 237.5 to 315.0 ps
+     - 321.6 ps
+     - 147.8 to 209.8 ps
+     - 192.1 ps
 
-The insertion delays are the rising-edge clock-tree paths of the Liberty models of e199684
+The insertion delays are the rising-edge clock-tree paths of the Liberty models of dbb4ee9
 (``min_clock_tree_path`` and ``max_clock_tree_path``). The mean is the mean arrival over the flops
-(14,180 on ``clk``, 650 on ``pclk``) from our clock-skew check on the same database, which takes
-each flop midway between early and late. By that check the ``clk`` flops alone span 423.4 to
-651.3 ps at SS and 246.0 to 419.0 ps at FF. No model is written for TT, where the mean on ``clk``
-is 359.7 ps.
+(14,225 on ``clk``, 650 on ``pclk``) from our clock-skew check on the same database, which takes
+each flop midway between early and late. By that check the ``clk`` flops alone span 396.7 to
+515.6 ps at SS and 229.5 to 312.8 ps at FF. No model is written for TT, where the mean on ``clk``
+is 333.2 ps.
 
 The port budgets count from that mean, so the parent's tree should balance each instance's
 ``clk`` pin as a sink at the mean insertion delay rather than at its minimum or maximum. A timing
 run at the top level with the Liberty models gets this by itself, since their port arcs include
-the block's tree. For example, clock to ``est_data[0]`` at the smallest load is 548.6 ps in the
-slow model and 324.6 ps in the fast one (e199684).
+the block's tree. For example, clock to a rising ``est_data[0]`` at the smallest load (1.44 fF)
+is 536.3 ps in the slow model and 317.4 ps in the fast one (dbb4ee9).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -229,23 +239,23 @@ BUFx2_ASAP7_75t_L and load every output with 4 fF.
    * - ports
      - clock
      - budget in ``func``
-     - port registers from the mean, SS (e199684)
+     - port registers from the mean, SS (dbb4ee9)
      - same at FF
    * - ``pilot_*``
      - ``clk``
      - 410 ps, both directions
-     - -38.0 to -15.1 ps
-     - -24.7 to -13.0 ps
+     - -31.4 to -18.6 ps
+     - -21.2 to -11.3 ps
    * - ``est_*``
      - ``clk``
      - 460 ps, both directions
-     - -52.4 to +17.5 ps
-     - -29.9 to +10.1 ps
+     - -19.1 to +20.4 ps
+     - -7.2 to +14.2 ps
    * - ``tmr_*``
      - ``clk``
      - 510 ps, inputs only
-     - -19.5 to +40.9 ps
-     - -10.6 to +32.3 ps
+     - -7.6 to +17.7 ps
+     - -1.6 to +25.7 ps
    * - ``apb_*``
      - ``pclk``
      - 2.5 ns, both directions
@@ -264,8 +274,10 @@ BUFx2_ASAP7_75t_L and load every output with 4 fF.
 
 In ``shift`` every port has 5 ns, half the 10 ns period, against ``clk``, or against ``pclk`` for
 the APB ports, ``presetn`` and chain 15. Sign-off allows a port register 5% of the ``clk`` period
-(50.9 ps) from the mean. In e199684 two of the 354 port registers lie further out at SS, the worst
-(``est_data[53]``) 52.4 ps early, and this is one of the open items.
+(50.9 ps) from the mean. In dbb4ee9 our clock-skew check finds the 326 registers of the table
+within 31.4 ps of the mean at every corner. The sign-off counts 351 port registers on ``clk`` and
+finds one of them further out at SS (``prb_z[834]``, 53.2 ps early), and this is one of the open
+items.
 
 Resets
 ------
@@ -317,9 +329,9 @@ with ``+presetn_first``. Without it, the run asserts both resets together at pow
 ``rst_n`` first after random traffic, releases ``presetn`` first both times, and passed on all 20
 seeds. So the rule stays. A reset controller that asserts both from one power-on reset meets it.
 
-In test mode (``test_mode`` = 1) each reset goes from its port straight to the registers. In
-e199684 hold in ``shift`` misses by 52.5 ps at SS from ``rst_n`` into the core reset
-synchronizer's first stage, because the flow does not yet repair that path.
+In test mode (``test_mode`` = 1) each reset goes from its port straight to the registers. The flow
+repairs hold on that path in ``shift``, and in dbb4ee9 the path from ``rst_n`` into the core reset
+synchronizer's first stage has 29.5 ps of hold slack at SS.
 
 Registers and bring-up
 ----------------------
@@ -345,9 +357,61 @@ After a core reset alone, a command that was still pending ends with ``cmd_done`
 Power
 -----
 
-``make power`` writes the power report of the routed block, at idle and at full load from the
-testbench's workload, into ``build/views/`` beside the other views. Its figures are given with the
-release run.
+``make power`` writes the power report of the routed block into ``build/views/power/``. It takes
+the activity of the testbench's workload in ``func`` over a full-load window of sustained traffic
+(108,285 to 174,045 ns of the run) and an idle window after it (174,437 to 180,540 ns), with the
+extracted parasitics. For the routed design of dbb4ee9 it gives, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - window
+     - clock tree
+     - registers
+     - logic
+     - standard cells
+     - macros
+     - total
+   * - TT
+     - idle
+     - 0.613
+     - 0.214
+     - 0.243
+     - 1.070
+     - 0.773
+     - 1.844
+   * - TT
+     - full load
+     - 5.223
+     - 4.688
+     - 18.251
+     - 28.162
+     - 16.644
+     - 44.806
+   * - SS
+     - idle
+     - 0.698
+     - 0.534
+     - 1.905
+     - 3.137
+     - 0.773
+     - 3.911
+   * - SS
+     - full load
+     - 4.413
+     - 4.170
+     - 16.195
+     - 24.777
+     - 16.644
+     - 41.421
+
+The standard cells draw 3.80% of their full-load power at idle at TT and 12.66% at SS, against the
+limit of 15%. At idle the clock runs only on the always-on branch, the ungated roots of both clocks
+and one small branch (163 registers in all), while the 222 gated branches with the other 14,712
+registers are stopped. The macro figures are estimates from the kit's SRAM Liberty, which has a
+typical corner only, so the SS rows repeat the TT macro power. The sign-off's 49.45 mW (section
+Supplies) is a different figure, the mean over the whole workload with the fixed SRAM power added.
 
 Scan
 ----
@@ -356,8 +420,8 @@ Full scan uses 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, shifted wi
 and ``test_mode`` = 1 and both clocks at 100 MHz. Chains 0 to 14 hold the ``clk`` flops and chain 15
 the ``pclk`` flops. The kit's scan flops have only an inverted output, so a chain that holds an odd
 number of inversions delivers its bits inverted. The lengths and the polarity are those of the
-routed netlist of e199684, which our scan-shift check traced and shifted (16 chains, 14,830 flops).
-Both ends of each chain are on the south edge on M5.
+routed netlist of dbb4ee9, which our scan-shift check traced and shifted (16 chains, 14,875 flops,
+650 to 949 per chain). Both ends of each chain are on the south edge on M5.
 
 .. list-table::
    :header-rows: 1
@@ -369,84 +433,84 @@ Both ends of each chain are on the south edge on M5.
      - ``scan_in`` and ``scan_out`` at x (um)
    * - 0
      - ``clk``
-     - 946
-     - as shifted in
+     - 949
+     - inverted
      - 10.67, 10.86
    * - 1
      - ``clk``
-     - 945
-     - inverted
-     - 27.80, 28.00
+     - 948
+     - as shifted in
+     - 27.85, 28.04
    * - 2
      - ``clk``
-     - 945
-     - inverted
-     - 44.99, 45.18
+     - 948
+     - as shifted in
+     - 45.04, 45.23
    * - 3
      - ``clk``
-     - 946
-     - as shifted in
-     - 62.17, 62.36
+     - 949
+     - inverted
+     - 62.22, 62.41
    * - 4
      - ``clk``
-     - 945
-     - inverted
-     - 79.36, 79.55
+     - 948
+     - as shifted in
+     - 79.40, 79.60
    * - 5
      - ``clk``
-     - 945
-     - inverted
-     - 96.49, 96.68
+     - 948
+     - as shifted in
+     - 96.59, 96.78
    * - 6
      - ``clk``
-     - 946
-     - as shifted in
-     - 113.68, 113.87
+     - 949
+     - inverted
+     - 113.77, 113.96
    * - 7
      - ``clk``
-     - 945
-     - inverted
-     - 130.86, 131.05
+     - 948
+     - as shifted in
+     - 130.96, 131.15
    * - 8
      - ``clk``
-     - 945
-     - inverted
-     - 148.04, 148.24
+     - 948
+     - as shifted in
+     - 148.14, 148.33
    * - 9
      - ``clk``
-     - 946
-     - as shifted in
-     - 165.18, 165.37
+     - 949
+     - inverted
+     - 165.32, 165.52
    * - 10
      - ``clk``
-     - 945
-     - inverted
-     - 182.36, 182.56
+     - 948
+     - as shifted in
+     - 182.51, 182.70
    * - 11
      - ``clk``
-     - 945
-     - inverted
-     - 199.55, 199.74
+     - 948
+     - as shifted in
+     - 199.69, 199.88
    * - 12
      - ``clk``
-     - 946
-     - as shifted in
-     - 216.73, 216.92
+     - 949
+     - inverted
+     - 216.88, 217.07
    * - 13
      - ``clk``
-     - 945
-     - inverted
-     - 233.87, 234.06
+     - 948
+     - as shifted in
+     - 234.06, 234.30
    * - 14
      - ``clk``
-     - 945
-     - inverted
-     - 251.05, 251.24
+     - 948
+     - as shifted in
+     - 251.24, 251.48
    * - 15
      - ``pclk``
      - 650
      - as shifted in
-     - 213.28, 213.47
+     - 213.47, 213.66
 
 What is estimated
 -----------------
@@ -465,36 +529,37 @@ figure are estimates:
 Sign-off state
 --------------
 
-The last whole sign-off run, on the routed design of e199684, ended SIGNOFF FAIL: 20 checks passed,
-seven failed and the rtl check was open. With every miss on the pending list of the sign-off
-configuration (``signoff/pending``) the same run ends SIGNOFF OPEN. The open classes, all from
-e199684:
+The last whole sign-off run, on the routed design of dbb4ee9, ended SIGNOFF FAIL: 19 checks passed,
+four failed and five were open. Of the goals, only the die area failed, at 43,595 um² against at
+most 43,560 um², from the outline of that run (section Outline and pins). The ir, drc and lvs checks
+failed only because the pending list of the sign-off configuration (``signoff/pending``) still held
+a row for each of them with no miss left under it. Their own items passed (the DRC deck on 92 of the
+die's 459 windows), and the list no longer holds those rows. The open classes are listed below, and
+their figures are on the pending list.
 
 .. list-table::
    :header-rows: 1
 
    * - class
      - open item
-   * - routing, drc, lvs
-     - the router's last violations, among them a clock root net shorted to ``VSS``, which is also
-       the LVS short and the two M4 markers of the DRC
+   * - routing
+     - one M4 spacing violation left by the router, between the taps memory's edge and an LS1
+       read-data net
    * - slack
-     - setup in ``func`` at SS, -149.0 ps on 705 endpoints, and hold in ``shift`` at SS, -52.5 ps
-       on ``rst_n`` through the test-mode bypass
+     - setup in ``func`` at SS, hold at FF on scan inputs in both modes, and setup in ``shift`` on
+       ``scan_en`` into the ``pclk`` flops
    * - clocks
-     - 117 of 14,830 clock pins over the 60 ps slew at TT, and two port registers more than
-       50.9 ps from the mean at SS (worst 52.4 ps)
+     - clock pins over the 60 ps slew at TT behind the tree's delay buffers, and one port register
+       more than 50.9 ps from the mean at SS
    * - electrical
-     - 311 pins over the Liberty's 320 ps data slew at SS
-   * - ir
-     - 5.69% on ``VSS`` and 3.63% on ``VDD`` against 3%
+     - pins over the Liberty's 320 ps data slew at SS and TT on the scan-enable tree
    * - rtl
-     - 6,440 of 14,725 registers and 129 SRAM inputs of the routed netlist whose next states
-       differ from the RTL in the check, while the testbench passes on the synthesized and the
-       routed netlists
+     - registers and SRAM inputs of the routed netlist whose next states differ from the RTL in the
+       check, while the testbench passes on the synthesized and the routed netlists
    * - our own checks
-     - the idle power ratio, not measured, and two of the six SRAM clocks outside their 30 to 90 ps
-       lead at SS
+     - the SRAM clocks' lead on the mean arrival, outside 30 to 90 ps for two of the six SRAMs at
+       SS and TT and three at FF
 
-So the timing models of e199684 describe a block that does not yet close 983.04 MHz at SS, and
-its GDS is not clean.
+The idle ratio, open in e199684 because it was not measured, is now measured and met (section
+Power). So the timing models of dbb4ee9 describe a block that does not yet close 983.04 MHz at SS,
+and its routing still holds one spacing violation.

@@ -652,15 +652,18 @@ SRAMs, whose timing views are typical only.
      - 0
      - operation
    * - ``shift``
-     - free
      - 1
-     - every clock gate is transparent and both resets come straight from their ports; with
-       ``scan_en`` at 1 every scan flop shifts, and at 0 the flops capture
+     - 1
+     - every scan flop shifts, every clock gate is transparent, both resets come straight from their
+       ports
 
-The ``func`` constraints fix both test inputs at 0 by case analysis. The ``shift`` constraints fix
-only ``test_mode`` at 1 and leave ``scan_en`` free with the 5 ns budget of the test ports, so that
-the shift paths, the capture paths and the scan-enable tree (one net to every scan flop, about
-14,800 loads) are all timed at 100 MHz. The constraints that the flow uses for implementation
+Each mode's constraints fix ``scan_en`` and ``test_mode`` by case analysis. ``scan_en`` feeds the
+flops of both clocks, and with the 5 ns shift budget of the test ports against either clock, its
+paths into the other clock's flops can't meet the one-core-period bound that the specification
+gives every crossing. It is static through a shift burst, so the ``shift`` mode holds it at 1 (a
+run that left it free failed those paths by 5.0 ns, run record *Second routed design and whole
+sign-off run*). The scan-enable tree (one net to every scan flop, about 14,900 loads) is then held
+to Liberty's slew and load limits only. The constraints that the flow uses for implementation
 leave ``scan_en`` free and hold ``test_mode`` at 0 (the reason stands in the constraints file).
 Because that gives away the reset bypass of shift, the clock-tree and global-route stages repair
 hold once more under the ``shift`` constraints after the functional repair, with the functional

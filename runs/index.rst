@@ -158,3 +158,13 @@ Synthesis rows are timed with ideal clocks and no wires. Area is standard cells 
      - not recorded
      - not run
      - not recorded
+   * - `Second routed design and whole sign-off run <2026-12-25-signoff-2.rst>`_ (SIGNOFF FAIL; func mode, SS, from sign-off)
+     - dbb4ee9, placement of 6858f45
+     - GDS; whole sign-off run
+     - 106,356
+     - -77.2
+     - -5.8
+     - -8.1 (FF, 4 scan inputs); shift setup -5.0 ns on scan_en
+     - 0
+     - 1 router violation; sign-off drc clean, lvs clean
+     - 21,355 (15,224 cells, 6,131 macros)
