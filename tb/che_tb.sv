@@ -1213,6 +1213,17 @@ module che_tb;
       expect_idle_ready = 1'b0;
     endtask
 
+    // random APB and core traffic together, APB configuration writes included
+    static task random_traffic(int cycles);
+      random_apb_config = 1'b1;
+      random_apb_on = 1'b1;
+      fork
+        random_apb_traffic();
+      join_none
+      random_core_traffic(cycles);
+      random_apb_on = 1'b0;
+    endtask
+
     static task bring_up();
       logic [31:0] data;
       timer_idle();
@@ -1596,13 +1607,7 @@ module che_tb;
       play_segment("resets", 4);
 
       // random traffic, then the core reset alone at its minimum length
-      random_apb_config = 1'b1;
-      random_apb_on = 1'b1;
-      fork
-        random_apb_traffic();
-      join_none
-      random_core_traffic(3000);
-      random_apb_on = 1'b0;
+      random_traffic(3000);
       core_reset_assert();
       hold_core_reset();
       core_reset_release();
@@ -1639,13 +1644,7 @@ module che_tb;
       set_enable(1'b1);
 
       // random traffic, then both resets together at their minimum lengths
-      random_apb_config = 1'b1;
-      random_apb_on = 1'b1;
-      fork
-        random_apb_traffic();
-      join_none
-      random_core_traffic(2000);
-      random_apb_on = 1'b0;
+      random_traffic(2000);
       while (apb_owned)
         @(posedge pclk);
       core_reset_assert();
@@ -1785,13 +1784,7 @@ module che_tb;
       expect_reg(CONFIG, 32'h377, info_mem[5], "CONFIG after the first symbols");
 
       // random traffic, then the same order at the minimum lengths
-      random_apb_config = 1'b1;
-      random_apb_on = 1'b1;
-      fork
-        random_apb_traffic();
-      join_none
-      random_core_traffic(2000);
-      random_apb_on = 1'b0;
+      random_traffic(2000);
       while (apb_owned)
         @(posedge pclk);
       reset_pair(presetn_first, 1'b0);
