@@ -400,7 +400,9 @@ its 5 ns budget against ``clk``, those paths fell under the crossings' one-perio
 against ``pclk`` as well, with those paths bounded by the shift period, met setup on this layout
 (``signoff run --only sdc,constrained,exceptions,slack``) but failed the sdc check, since the
 specification bounds every ``set_max_delay`` by one core period. Shift holds ``scan_en`` at 1 again
-from cf7e868, with the reason in the constraints.
+from cf7e868, with the reason in the constraints; on this layout that left slack with only the
+func-mode setup and the four hold misses, and sdc, constrained and exceptions passed (the same
+``--only`` run).
 
 The one router violation sits where LS1 and the taps memory meet in the east column (picture),
 at LS1's lowest read-data pin; the first route had one there too. The clock-pin slew misses sit
