@@ -15,7 +15,9 @@ export CHE_SRAM_CLOCK_LEAD = 60
 export CHE_SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export CHE_PORT_PATTERNS = pilot_* est_* tmr_*
 export CHE_PORT_CLOCK_TOLERANCE = 15
-export CHE_PORT_CLOCK_BUFFER = BUFx2_ASAP7_75t_L
+# The delay buffer in front of early port registers drives up to 15 of them across a leaf
+# cluster. A BUFx2 there gave 165 ps of clock slew at TT in the routed design of dbb4ee9.
+export CHE_PORT_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
 export CHE_SETUP_REPAIR_ITERATIONS = 300
 export CHE_HOLD_REPAIR_ITERATIONS = 1500
 # Shift constraints, for the hold repair in shift after the functional one
@@ -30,9 +32,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # from the resizer; they are placed by flow/scan_hold.tcl alone.
 export CHE_SCAN_HOLD_BUFFER = HB4xp67_ASAP7_75t_L
 export CHE_SCAN_HOLD_DELAY_PS = 28
-# Scan inputs get half the functional hold margin: once the chains follow the tree, neighbours
-# share a leaf buffer, so the skew between them, the estimate's main unknown, is nearly zero.
-export CHE_SCAN_HOLD_MARGIN = 10
+# Scan inputs get the functional hold margin too. At 10 ps, four scan inputs between leaf
+# groups of different gates missed hold by up to 8.1 ps at FF at sign-off of dbb4ee9, 18 ps
+# below the global route's estimate.
+export CHE_SCAN_HOLD_MARGIN = 20
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

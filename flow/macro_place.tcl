@@ -35,14 +35,16 @@ lassign [sram_size $ls0] width height
 place_sram $ls0 $core_x0 [expr {$core_y1 - $height}] MY
 
 # East column: LS buffer 1 in the north corner and the taps below it, pins west toward the
-# interpolator. The taps abut LS buffer 1, off the row grid, and the estimate pins and the
-# output FIFO stay south of them.
+# interpolator, and the estimate pins and the output FIFO south of them. The taps sit one halo
+# below LS buffer 1, off the row grid. Abutted, the route to LS buffer 1's lowest read-data pin
+# broke M4 spacing at the taps memory's corner in both routed designs. The halo of 2.16 um is
+# 45 M4 pitches, so the taps' pins stay on the tracks that LS buffer 1's are put on below.
 lassign [sram_size $ls1] width height
 place_sram $ls1 [expr {$core_x1 - $width}] [expr {$core_y1 - $height}] R0
 set ls1_y [expr {[lindex [che_box_um [$ls1 getBBox]] 1]}]
 lassign [sram_size $taps] width height
 place_macro -macro_name [$taps getName] -orientation R0 -exact \
-  -location [list [lindex [che_box_um [$ls1 getBBox]] 0] [expr {$ls1_y - $height}]]
+  -location [list [lindex [che_box_um [$ls1 getBBox]] 0] [expr {$ls1_y - $::env(CHE_MACRO_HALO) - $height}]]
 
 # Centre row on the north edge. Basis and tracker face each other across the channel above the
 # lane column, and the covariance memory faces east of the tracker across a second channel.
@@ -62,8 +64,8 @@ place_sram $covariance [expr {$tracker_x1 + $channel}] [expr {$core_y1 - $height
 # pin off the track grid can't be reached past its neighbours (the detailed router stops with
 # DRT-0255). Each SRAM moves down by whole rows, at most seven, until every signal pin's centre
 # lies on an M4 track; the row step of 270 nm against the 48 nm pitch reaches any offset that
-# is a multiple of 6 nm within eight rows. The taps memory, which abuts LS buffer 1 off the row
-# grid, moves with it.
+# is a multiple of 6 nm within eight rows. The taps memory, which sits below LS buffer 1 off the
+# row grid, moves with it.
 proc che_m4_grid {} {
   foreach grid [[ord::get_db_block] getTrackGrids] {
     if {[[$grid getTechLayer] getName] eq "M4"} {

@@ -19,6 +19,12 @@ log_cmd estimate_parasitics -global_routing
 che_functional_hold repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -max_iterations $::env(CHE_HOLD_REPAIR_ITERATIONS) -verbose
 che_shift_hold grt -global_routing
+
+# Slew and capacitance once more, since the setup pass unbuffers, clones and resizes after the
+# first repair. In the routed design of dbb4ee9, 27 pins were over the slew limit at SS, most of
+# them on one scan-enable net of 81 loads.
+log_cmd estimate_parasitics -global_routing
+repair_design_helper
 log_cmd detailed_placement
 # Supply pins of the cells that the tree and the repairs added
 log_cmd global_connect

@@ -85,6 +85,8 @@ proc che_stage_summary {stage} {
   }
   lappend lines [format "failing endpoints: setup %d, hold %d" \
     [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+  lappend lines [format "pins over Liberty's limits: slew %d, capacitance %d" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
   # Clock arrivals, late at the slow corner
   set registers [che_register_clock_pins]
