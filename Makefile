@@ -58,13 +58,14 @@ check-floorplan-selftest: place
 ci: model-test function xcheck own-checks-selftest early check-floorplan check-floorplan-selftest
 
 # Whole sign-off on the routed design, the project's own checks, and the hand-off views with the
-# power report. Each runs whatever the others give, and the target fails if any failed. A release
+# power report, read back as integration reads them. Each runs whatever the others give, and the target fails if any failed. A release
 # run gives SIGNOFF_FLAGS=--record, which writes the figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: final bumps xcheck
 	status=0; $(SIGNOFF) run $(CONFIG) -j $(CHE_NUM_CORES) --out build/signoff/che $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) --no-print-directory own-checks || status=1; \
-		$(MAKE) --no-print-directory views power || status=1; exit $$status
+		$(MAKE) --no-print-directory views power || status=1; \
+		$(MAKE) --no-print-directory views-check || status=1; exit $$status
 
 clean:
 	rm -rf build/flow build/signoff build/views build/checks

@@ -8,14 +8,14 @@ ROUTED_ODB = $(CHE_RESULTS)/5_route.odb
 FINAL_ODB = $(CHE_RESULTS)/6_final.odb
 FINAL_GDS = $(CHE_RESULTS)/6_final.gds
 CHE_VIEWS ?= $(CURDIR)/build/views
-CHE_VIEW_FILES = $(addprefix $(CHE_VIEWS)/che,.gds .lef .v .spef _func.sdc _shift.sdc _slow.lib _fast.lib)
+CHE_VIEW_FILES = $(addprefix $(CHE_VIEWS)/che,.gds .lef .v _pg.v .spef _func.sdc _shift.sdc _slow.lib _fast.lib)
 
 # Once port delays refer to the built tree, the stock metrics never finish their
 # report_checks -from [all_inputs], because scan_en reaches the clock gates ahead of the
 # reference pin. Each stage writes its own summary instead.
 CHE_ORFS_LATE = $(CHE_ORFS) SKIP_REPORT_METRICS=1
 
-.PHONY: cts grt route route-eco final views bumps
+.PHONY: cts grt route route-eco final views views-check views-check-selftest bumps
 
 cts: $(CTS_ODB)
 
@@ -81,6 +81,11 @@ $(CHE_VIEWS)/che.v $(CHE_VIEWS)/che.spef: $(CHE_VIEWS)/che.%: $(FINAL_GDS)
 	mkdir -p $(@D)
 	cp $(CHE_RESULTS)/6_final.$* $@
 
+# Netlist with the supply pins of every cell, for power-aware simulation and LVS at the top
+$(CHE_VIEWS)/che_pg.v: $(FINAL_GDS)
+	$(CHE_VIEW_RUN) RUN_LOG_NAME_STEM=7_views_netlist_pg CHE_VIEW=netlist_pg
+	test -s $@
+
 $(CHE_VIEWS)/che.lef: $(FINAL_GDS)
 	$(CHE_VIEW_RUN) RUN_LOG_NAME_STEM=7_views_abstract CHE_VIEW=abstract
 	test -s $@
@@ -93,3 +98,29 @@ $(CHE_VIEWS)/che_func.sdc $(CHE_VIEWS)/che_shift.sdc: $(CHE_VIEWS)/che_%.sdc: $(
 $(CHE_VIEWS)/che_slow.lib $(CHE_VIEWS)/che_fast.lib: $(CHE_VIEWS)/che_%.lib: $(CHE_VIEWS)/che_func.sdc
 	$(CHE_VIEW_RUN) RUN_LOG_NAME_STEM=7_views_$* CHE_VIEW=liberty CORNERS=$* CHE_VIEW_SDC=$<
 	test -s $@
+
+# The views read back as chip integration reads them: LEF against GDS, the netlist with its
+# parasitics and each mode's constraints in OpenSTA at the slow corner, the Liberty models and
+# the power report
+VIEWS_CHECK = $(CHE_VIEWS)/check
+views_check = python3 scripts/views_check.py --libs $(call check_libs,SS) --threads $(CHECK_THREADS)
+
+views-check: $(CHE_VIEW_FILES)
+	$(views_check) --views $(CHE_VIEWS) --report $(VIEWS_CHECK)/views_check.txt
+
+# The check on views with one LEF pin renamed and a constraint on a port that doesn't exist,
+# where it must fail
+VIEWS_BROKEN = $(VIEWS_CHECK)/broken
+views-check-selftest: $(CHE_VIEW_FILES)
+	rm -rf $(VIEWS_BROKEN) && mkdir -p $(VIEWS_BROKEN)
+	ln -s $(CHE_VIEWS)/che.gds $(CHE_VIEWS)/che.v $(CHE_VIEWS)/che_pg.v $(CHE_VIEWS)/che.spef $(CHE_VIEWS)/che_shift.sdc \
+		$(CHE_VIEWS)/che_slow.lib $(CHE_VIEWS)/che_fast.lib $(CHE_VIEWS)/power $(VIEWS_BROKEN)
+	sed 's/\<est_valid\>/est_valid_renamed/' $(CHE_VIEWS)/che.lef > $(VIEWS_BROKEN)/che.lef
+	sed 's/{pilot_valid}/{pilot_valid_missing}/' $(CHE_VIEWS)/che_func.sdc > $(VIEWS_BROKEN)/che_func.sdc
+	! grep -q est_valid_renamed $(CHE_VIEWS)/che.lef && grep -q est_valid_renamed $(VIEWS_BROKEN)/che.lef
+	grep -q pilot_valid_missing $(VIEWS_BROKEN)/che_func.sdc
+	if $(views_check) --views $(VIEWS_BROKEN) --work $(VIEWS_BROKEN) --report $(VIEWS_BROKEN)/views_check.txt \
+		> $(VIEWS_BROKEN)/views_check.log 2>&1; then echo "views_check: passed broken views"; exit 1; fi
+	grep -q 'est_valid_renamed' $(VIEWS_BROKEN)/views_check.txt
+	grep -q "pilot_valid_missing' not found" $(VIEWS_BROKEN)/views_check.txt
+	grep '^FAIL views_check' $(VIEWS_BROKEN)/views_check.txt

@@ -17,6 +17,10 @@ switch $::env(CHE_VIEW) {
     write_abstract_lef -bloat_occupied_layers $output
   }
 
+  netlist_pg {
+    write_verilog -include_pwr_gnd $output
+  }
+
   sdc {
     # One mode, both corners. Port delays refer to the register nearest the mean arrival.
     read_parasitics
@@ -41,6 +45,26 @@ switch $::env(CHE_VIEW) {
     set_propagated_clock [all_clocks]
     set_clock_latency -source 0 [all_clocks]
     log_cmd write_timing_model -scene $corner -library_name che_$corner $output
+
+    # The model gives the supply pins as data inputs. They become pg_pins of the library's
+    # voltages, as the LEF has them.
+    set file [open $output]
+    set text [read $file]
+    close $file
+    if {![regsub {(\n\s*nom_voltage\s*:\s*([0-9.]+);)} $text \
+          "\\1\n  voltage_map (VDD, \\2);\n  voltage_map (VSS, 0.0);" text]} {
+      utl::error FLW 961 "No nominal voltage in $output."
+    }
+    foreach {name type} {VDD primary_power VSS primary_ground} {
+      set pattern "pin\\(\"$name\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}"
+      set replacement "pg_pin(\"$name\") {\n      voltage_name : $name;\n      pg_type : $type;\n    }"
+      if {[regsub -all $pattern $text $replacement text] != 1} {
+        utl::error FLW 962 "Supply pin $name is not one plain input of $output."
+      }
+    }
+    set file [open $output w]
+    puts -nonewline $file $text
+    close $file
   }
 
   default {
