@@ -32,10 +32,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # from the resizer; they are placed by flow/scan_hold.tcl alone.
 export CHE_SCAN_HOLD_BUFFER = HB4xp67_ASAP7_75t_L
 export CHE_SCAN_HOLD_DELAY_PS = 28
-# Scan inputs get the functional hold margin too. At 10 ps, four scan inputs between leaf
-# groups of different gates missed hold by up to 8.1 ps at FF at sign-off of dbb4ee9, 18 ps
-# below the global route's estimate.
+# Scan-input hold margins. Where the launching flop hangs on the same leaf net, the skew between
+# the two, the estimate's main unknown, is nearly zero, and 10 ps left no miss at sign-off of
+# dbb4ee9. Every other scan input gets the functional 20 ps: the four that missed hold there, by
+# up to 8.1 ps at FF, each stepped between leaf groups of different gates, 18 ps below the
+# global route's estimate. 20 ps on every scan input took 9,633 delay cells at the tree stage.
 export CHE_SCAN_HOLD_MARGIN = 20
+export CHE_SCAN_HOLD_LEAF_MARGIN = 10
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

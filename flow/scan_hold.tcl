@@ -23,8 +23,35 @@ proc che_delay_pin {iterm master name} {
   $buffer setPlacementStatus PLACED
 }
 
+# Clock net of the flop that launches into a scan input, through the delay cells in front of
+# it; NULL for a port or any other driver
+proc che_scan_launch_clock {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    if {[string match scan_hold_buffer_* [$driver getName]]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match SDF* [[$driver getMaster] getName]]} {
+      return [[$driver findITerm CLK] getNet]
+    } else {
+      return NULL
+    }
+  }
+  return NULL
+}
+
 # Returns the number of delay cells added; STAGE names the log lines, and PARASITICS is the
-# estimate_parasitics source after each round (-placement or -global_routing).
+# estimate_parasitics source after each round (-placement or -global_routing). A scan input
+# whose launching flop hangs on the same leaf net gets CHE_SCAN_HOLD_LEAF_MARGIN, and every
+# other one CHE_SCAN_HOLD_MARGIN.
 proc che_scan_hold {stage rounds parasitics} {
   global che_scan_hold_count
   if {![info exists che_scan_hold_count]} {
@@ -35,21 +62,28 @@ proc che_scan_hold {stage rounds parasitics} {
     utl::error FLW 952 "No cell $::env(CHE_SCAN_HOLD_BUFFER) for scan-input hold."
   }
   set step $::env(CHE_SCAN_HOLD_DELAY_PS)
-  set margin $::env(CHE_SCAN_HOLD_MARGIN)
   set scan_inputs {}
+  set same_leaf 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} {
-      lappend scan_inputs [che_pin $inst SI]
+      set margin $::env(CHE_SCAN_HOLD_MARGIN)
+      if {[che_scan_launch_clock [$inst findITerm SI]] eq [[$inst findITerm CLK] getNet]} {
+        set margin $::env(CHE_SCAN_HOLD_LEAF_MARGIN)
+        incr same_leaf
+      }
+      lappend scan_inputs [list [che_pin $inst SI] $margin]
     }
   }
+  utl::info FLW 956 "$stage: $same_leaf of [llength $scan_inputs] scan inputs launched from their own leaf net."
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
     set short {}
     set worst 1e9
-    foreach pin $scan_inputs {
+    foreach item $scan_inputs {
+      lassign $item pin margin
       set slack [get_property $pin slack_min]
       if {[string is double -strict $slack] && $slack < $margin} {
-        lappend short [list $pin $slack]
+        lappend short [list $pin $slack $margin]
         set worst [expr {min($worst, $slack)}]
       }
     }
@@ -59,7 +93,7 @@ proc che_scan_hold {stage rounds parasitics} {
       break
     }
     foreach item $short {
-      lassign $item pin slack
+      lassign $item pin slack margin
       set cells [expr {min(4, max(1, int(ceil(($margin - $slack) / $step))))}]
       for {set i 0} {$i < $cells} {incr i} {
         che_delay_pin [sta::sta_to_db_pin $pin] $master ${stage}_$che_scan_hold_count
@@ -73,8 +107,8 @@ proc che_scan_hold {stage rounds parasitics} {
   return $added
 }
 
-# The stock hold repair works to the functional margin, which is twice the scan inputs' own, so
-# it would buffer every scan input between the two. The scan inputs' hold checks are set aside
+# The stock hold repair works to the functional margin, which is above the scan inputs' own on a
+# leaf net, so it would buffer every scan input between the two. The scan inputs' hold checks are set aside
 # while it runs; CMD is the repair command.
 proc che_functional_hold {args} {
   set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == SI"]

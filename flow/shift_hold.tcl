@@ -19,6 +19,9 @@ proc che_shift_hold {stage parasitics} {
   utl::info FLW 976 [format "%s shift mode: hold worst %.1f ps after repair." $stage \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
+  # The flow's constraints leave scan_en free, so its case value from the shift constraints
+  # would stay. Held at 1 it stops every clock edge at the fine gates in OpenSTA.
+  unset_case_analysis [get_ports {scan_en test_mode}]
   log_cmd read_sdc $::env(CHE_FLOW_SDC)
   set_propagated_clock [all_clocks]
   log_cmd estimate_parasitics $parasitics
