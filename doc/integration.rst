@@ -35,6 +35,10 @@ report.
    * - netlist and parasitics
      - ``che.v``, ``che.spef``
      - the final netlist with its scan chains, and its extracted parasitics
+   * - netlist with supplies
+     - ``che_pg.v``
+     - the same netlist with the ``VDD`` and ``VSS`` pins of the block and of every cell, for
+       power-aware simulation and a top-level LVS
    * - constraints
      - ``che_func.sdc``, ``che_shift.sdc``
      - one file per mode, with the port delays referred to the register nearest the mean clock
@@ -43,7 +47,16 @@ report.
      - ``power/che_power.rpt``, ``power/che_power.json``
      - power at idle and at full load, at TT and SS, by group (section Power)
 
-The views of dbb4ee9 were not checked against a top level.
+The supply pins of both timing models are ``pg_pin`` groups of the library's voltages, as the LEF
+has them. ``make views-check`` reads the views back as a parent would, and ``make signoff`` runs
+it. It compares the LEF with the GDS (outline and every pin's label on its layer and within its
+shape), reads the netlist, SPEF and each mode's SDC in OpenSTA with the kit's and the SRAMs'
+Liberty at SS and fails on any warning, unmatched object or unconstrained endpoint, checks both
+timing models against the LEF's pins, requires the fast model's clock-to-output to lie below the
+slow one's, and requires the power report. In the ``shift`` mode OpenSTA passes no clock edge
+through a clock gate whose test enable is held at 1, so the scan inputs behind a gate are left
+untimed there. The check counts them and fails only on a scan input that no clock reaches.
+Sign-off times these paths. A parent that times shift in OpenSTA should know this.
 
 Outline and pins
 ----------------

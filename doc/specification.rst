@@ -769,6 +769,61 @@ In idle the front end, datapath and memory gates are closed, and only the always
 enable registers keep a clock. Standard-cell idle power must be at most 15% of full-load power,
 both measured from the testbench's sustained workload.
 
+Clock tree
+----------
+
+The ``clk`` tree has about 14,230 sinks on a core of 257.6 x 162 um, fed from the pin at the
+middle of the south edge. Below the pin, two buffer levels reach the four root gates and the 12
+registers that stay ungated (the reset synchronizer and the gate enables). Behind each root gate
+the tree builder makes two trees: one to the fine gates that synthesis inferred (158 behind the
+datapath gate, 34 behind the front end, 8 behind the always-on gate and 6 behind the memory gate)
+and one to the registers of the branch that have no fine gate of their own (257, 19, 99 and 6).
+Each fine gate then drives a tree of its own, from 4 to 1,376 flops. A flop behind a fine gate
+thus sits about 13 stages below the pin: two root buffers, the root gate, four to seven branch
+buffers (balancing buffers among them), the fine gate, and one to three buffers of the gate's own
+tree. The builder balances the shallow trees against the deepest with chains of delay buffers,
+and the ungated registers of each branch hang behind such a chain.
+
+The budget follows from the period at SS. Beside the 30 ps of setup uncertainty, the tree gets
+60 ps of the 1017.25 ps period: 35 ps for the 5% derate on the clock paths and 25 ps of skew
+between registers that exchange data. Two registers behind different root gates share only the
+path to the first root buffer, about 60 ps at SS, so the derate costs about
+``2 x 0.05 x (D - 60 ps)`` of every such path, where ``D`` is the insertion delay. The 35 ps share
+then sets ``D`` to at most about 410 ps at SS. That depth fits the structure above: a BUFx12
+stage with its wire takes about 23 ps at SS and a clock gate about 30 ps, so 11 buffers and two
+gates come to about 315 ps, and the rest is left for the leaf wires and the balancing chains.
+The remaining limits are those of sign-off and of the kit.
+
+.. list-table:: Clock tree budget
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - reason
+   * - mean insertion delay, SS
+     - about 410 ps
+     - derate share of 35 ps on paths between root branches
+   * - skew between registers that exchange data, SS
+     - 25 ps
+     - setup share of the period
+   * - port registers from the mean arrival, every corner
+     - 50.9 ps (5% of the period)
+     - port budgets count from the mean (sign-off clocks check)
+   * - SRAM clock ahead of its registers, every corner
+     - 30 to 90 ps, 60 ps planned
+     - the macros' 50 ps of hold needs no buffers on their inputs
+   * - slew at every clock pin, TT
+     - 60 ps
+     - the kit's clock-pin limit (sign-off clocks check)
+
+Three steps of our own follow the builder. The balancing chains in front of the ungated register
+trees are trimmed, or lengthened, by whole buffers until their registers' mean arrival lies within
+half a buffer's delay of the mean of all registers. The SRAM clock pins are taken off the tree
+before it is built, and each is then driven by a BUFx6f next to the macro, hung on the tap of the
+memory branch whose arrival comes nearest 60 ps ahead of the registers at the macro's pins. Port
+registers of ``pilot_*``, ``est_*`` and ``tmr_*`` more than 15 ps early get a BUFx4f in front of
+them, and late ones move one level up their leaf's tree.
+
 Resets
 ------
 
@@ -952,10 +1007,17 @@ been, and 1,184 delay cells where 13,389 had been (run record *Clock tree and gl
 restitched chains*).
 
 A scan input still under its margin gets HB4 delay cells in front of it, and no other path is
-touched. The margin is 10 ps, half the functional 20 ps. Sign-off adds 8 ps of hold uncertainty
-and the 5% derate on top of the flow's figure, and what the flow cannot foresee on a path between
-two flops on one leaf net is mostly the wire between them, a few ps at the fast corner. The stock
-hold repair, which works to the functional margin, has the scan inputs set aside while it runs.
+touched. Sign-off adds 8 ps of hold uncertainty and the 5% derate on top of the flow's figure.
+Between two flops on one leaf net what the flow cannot foresee is mostly the wire between them, a
+few ps at the fast corner, so a scan input launched from its own leaf net has a margin of 10 ps.
+A chain also steps from one leaf group to the next, often behind another gate, and there the
+skew between the two branches comes in. With 10 ps everywhere, four such steps missed hold at FF
+by up to 8.1 ps at sign-off of dbb4ee9, about 18 ps below the global route's figure, so every
+scan input that is not launched from its own leaf net has the functional 20 ps. On the tree of
+dbb4ee9, 12,000 of the 14,875 scan inputs were launched from their own leaf net. A margin of
+20 ps on every scan input took 9,633 delay cells at the tree stage of a run of 670cc27, which
+stopped there on an error. The stock hold repair, which works to the functional margin, has the scan
+inputs set aside while it runs.
 
 Size
 ----
@@ -1102,13 +1164,14 @@ out a little below 46%. The die adds 2.16 um on every side. The six macros take
 ``A_macros`` = 6,130.7 um². ``A_cells``, ``W`` and ``H`` are set at RTL freeze from the
 synthesized netlist, and from then on the flow takes the outline as fixed.
 
-The outline must also hold the macro arrangement below. Macros closer than 18.5 um must abut, so
-that every row beside them is long enough for its tap cells. The centre row reaches 63.4 um east
-of the centre line, and the east column is 16.7 um wide, so a channel of 18.5 um between them
-needs ``W`` >= 197.3 um. The east column is 126 um tall, and the 145 estimate pins below it need
-at least 4 um of edge at one pin on every M4 and M6 track, so ``H`` must be about 132 um or more.
-At 1.6:1 the height decides, and the core must be at least about 211 x 132 um. The formula gives
-that once ``A_cells`` reaches about 6,700 um².
+The outline must also hold the macro arrangement below. Macros side by side closer than 18.5 um
+must abut, so that every row beside them is long enough for its tap cells. One above the other
+they may also leave a gap of up to two halos, which holds no row. The centre row reaches 63.4 um
+east of the centre line, and the east column is 16.7 um wide, so a channel of 18.5 um between
+them needs ``W`` >= 197.3 um. The east column is 128.2 um tall with its halo gap, and the 145
+estimate pins below it need a halo and at least 4 um of edge at one pin on every M4 and M6 track,
+so ``H`` must be about 134.4 um or more. At 1.6:1 the height decides, and the core must be at
+least about 215 x 134.4 um. The formula gives that once ``A_cells`` reaches about 7,200 um².
 
 Macros
 ~~~~~~
@@ -1134,7 +1197,7 @@ edge. Every macro has a halo of 2.16 um free of cells and rows.
      - R0
      - west, toward the interpolator
    * - taps
-     - east column, abutting LS buffer 1 from below
+     - east column, one halo (2.16 um) below LS buffer 1
      - R0
      - west, toward the interpolator
    * - basis
