@@ -3,11 +3,9 @@ Integration notes
 
 The modem carries two ``che`` blocks, one per 100 MHz downlink carrier. Each is a flat hard block
 with its own clocks, resets, APB slave, scan chains and supply pins, and the two instances share
-nothing, so every rule here applies to each of them. The figures come from the routed design of
-dbb4ee9, which is the placement of 6858f45 with the clock-tree, routing and constraint scripts of
-dbb4ee9, and from the hand-off views that ``make views`` and ``make power`` wrote from it. That
-design is not signed off (section Sign-off state), and the next routed run will replace every
-figure marked dbb4ee9.
+nothing, so every rule here applies to each of them. The figures come from release 1.0, the
+routed design that ``make signoff`` built from a fresh clone of b4cb828, and from the hand-off
+views and the power report of that run. That design is not signed off (section Sign-off state).
 
 Views
 -----
@@ -62,20 +60,18 @@ Outline and pins
 ----------------
 
 The die is 261.90 x 166.32 um (43,559 um²) and the core lies 2.16 um inside every edge (257.58 x
-162.00 um). The outline was fixed at RTL freeze, and the flow's configuration now sets it in
-``DIE_AREA`` and ``CORE_AREA``, so it stays the same from run to run. No routed run has used that
-setting yet. The run of dbb4ee9 came out 262.116 x 166.320 um (43,595 um², core 257.796 x
-162.00 um), because its floorplan recomputed the outline from the synthesized area. Its views and
-the east-edge pin positions below have that width.
+162.00 um). The outline was fixed at RTL freeze, and the flow's configuration sets it in
+``DIE_AREA`` and ``CORE_AREA``, so it stays the same from run to run. The release run (b4cb828)
+has this outline, and its views give it.
 
 The abstract obstructs every layer up to M9, so the parent routes nothing across the block and
-connects only to its pins. Note that in the LEF of dbb4ee9 the obstructions end at y = 165.569 um,
-which leaves a 0.75 um strip open along the north edge.
+connects only to its pins. Note that in the LEF the obstructions end at y = 165.569 um, which
+leaves a 0.75 um strip open along the north edge.
 
 The block has 422 signal pins and no pin on the north edge. Pilots come in from the demapper on
 the west edge, estimates leave on the east edge, and the timer, APB, clock, reset and test pins
 are on the south edge. Positions are pin centres in um from the die's south-west corner, as the
-LEF of dbb4ee9 has them. The flow keeps every group inside its region of the edge (the
+LEF of the release run has them. The flow keeps every group inside its region of the edge (the
 specification, section Pins), while the exact places follow the pin placement of each run.
 
 .. list-table::
@@ -85,7 +81,7 @@ specification, section Pins), while the exact places follow the pin placement of
      - ports
      - pins
      - layer
-     - position (dbb4ee9)
+     - position (b4cb828)
    * - west
      - ``pilot_valid``, ``pilot_ready``, ``pilot_first``, ``pilot_slot[4:0]``,
        ``pilot_symbol[3:0]``
@@ -95,18 +91,18 @@ specification, section Pins), while the exact places follow the pin placement of
    * - west
      - ``pilot_data[95:0]``
      - 96
-     - 65 on M4, 31 on M6
-     - y 29.7 to 61.5
+     - 63 on M4, 33 on M6
+     - y 30.3 to 59.9
    * - east
      - ``est_valid``, ``est_ready``, ``est_last``, ``est_port[1:0]``, ``est_sc[11:0]``
      - 17
      - M4
-     - y 28.0 to 29.6
+     - y 24.2 to 25.7
    * - east
      - ``est_data[127:0]``
      - 128
-     - 65 on M4, 63 on M6
-     - y 27.8 to 35.7
+     - 82 on M4, 46 on M6
+     - y 24.1 to 33.6
    * - south
      - ``tmr_*`` (9 ports)
      - 50
@@ -116,27 +112,27 @@ specification, section Pins), while the exact places follow the pin placement of
      - ``rst_n``, ``test_mode``, ``scan_en``
      - 3
      - M5
-     - x 118.2 to 118.4
+     - x 118.1 to 118.2
    * - south
      - ``clk``
      - 1
      - M5
-     - x 131.1
+     - x 131.0
    * - south
      - ``presetn``, ``pclk``
      - 2
      - M5
-     - x 131.2 to 131.3
+     - x 131.1 to 131.2
    * - south
      - ``apb_*`` (8 ports)
      - 81
      - M5
-     - x 144.0 to 160.0
+     - x 143.9 to 159.0
    * - south
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - 32
      - M5
-     - x 10.7 to 251.5, in pairs at the chain ends (section Scan)
+     - x 10.7 to 251.2, in pairs at the chain ends (section Scan)
    * - top
      - ``VDD``, ``VSS``
      - 2
@@ -173,7 +169,7 @@ the IR figures below hold only for them. A mirrored instance takes its points mi
 
 Under each bump column the flow's grid puts a group of three M9 straps of that rail, each 1.8 um
 wide on a 5.8 um pitch, so the group is 13.4 um across and centred on the column. M8 straps of
-both rails run every 10 um below them. In the LEF of dbb4ee9 the ``VSS`` groups span x = 7.16 to
+both rails run every 10 um below them. In the LEF of release 1.0 the ``VSS`` groups span x = 7.16 to
 20.56 um and every 50 um from there, and the ``VDD`` groups lie 25 um east of each. One more
 ``VSS`` strap (x = 257.16 to 258.96 um) lies near the east edge, left from a group whose column
 falls off the die.
@@ -181,13 +177,13 @@ falls off the die.
 The sign-off's IR check feeds each rail at points every 2 um along its own M9 straps under each
 pad (405 points per rail), taken as ideal supplies. It therefore gives the drop inside the block
 alone, and the drop in the package and bumps comes on top of it. The check is static, at the
-typical corner (0.7 V), on the power of the testbench's workload in ``func`` (49.45 mW at TT in
-dbb4ee9), with 2.5 mW added for each 256x128 SRAM and 1.5 mW for each other one.
+typical corner (0.7 V), on the power of the testbench's workload in ``func`` (49.50 mW at TT in
+release 1.0), with 2.5 mW added for each 256x128 SRAM and 1.5 mW for each other one.
 
-In the routed design of dbb4ee9 the block alone drops 2.05% (14.3 mV) on ``VSS``, worst at the
-tracker memory, and 1.34% (9.4 mV) on ``VDD``, worst at the first LS memory on the west edge. The
-block therefore uses about 2.05% of the 3% per rail and leaves the rest, about 0.95% (6.7 mV), to
-the parent's grid, bumps and package.
+In release 1.0 the block alone drops 2.04% (14.3 mV) on ``VSS``, worst at the tracker memory, and
+1.34% (9.4 mV) on ``VDD``, worst at the first LS memory on the west edge. The block therefore
+uses about 2.04% of the 3% per rail and leaves the rest, about 0.96% (6.7 mV), to the parent's
+grid, bumps and package.
 
 Clocks
 ------
@@ -210,32 +206,32 @@ variation (the specification, section Clocks and modes).
    * - ``clk``
      - 983.04 MHz
      - 100 MHz
-     - 13.9 fF
-     - 304.9 to 478.5 ps
-     - 452.6 ps
-     - 186.2 to 299.0 ps
-     - 266.2 ps
+     - 14.2 fF
+     - 329.4 to 510.2 ps
+     - 458.9 ps
+     - 204.7 to 334.9 ps
+     - 271.2 ps
    * - ``pclk``
      - 200 MHz
      - 100 MHz
-     - 15.9 fF
-     - 237.5 to 315.0 ps
-     - 321.6 ps
-     - 147.8 to 209.8 ps
-     - 192.1 ps
+     - 16.3 fF
+     - 238.9 to 316.9 ps
+     - 322.0 ps
+     - 148.7 to 209.1 ps
+     - 191.8 ps
 
-The insertion delays are the rising-edge clock-tree paths of the Liberty models of dbb4ee9
+The insertion delays are the rising-edge clock-tree paths of the Liberty models of release 1.0
 (``min_clock_tree_path`` and ``max_clock_tree_path``). The mean is the mean arrival over the flops
 (14,225 on ``clk``, 650 on ``pclk``) from our clock-skew check on the same database, which takes
-each flop midway between early and late. By that check the ``clk`` flops alone span 396.7 to
-515.6 ps at SS and 229.5 to 312.8 ps at FF. No model is written for TT, where the mean on ``clk``
-is 333.2 ps.
+each flop midway between early and late. By that check the ``clk`` flops alone span 405.5 to
+549.7 ps at SS and 233.3 to 348.0 ps at FF. No model is written for TT, where the mean on ``clk``
+is 338.7 ps.
 
 The port budgets count from that mean, so the parent's tree should balance each instance's
 ``clk`` pin as a sink at the mean insertion delay rather than at its minimum or maximum. A timing
 run at the top level with the Liberty models gets this by itself, since their port arcs include
 the block's tree. For example, clock to a rising ``est_data[0]`` at the smallest load (1.44 fF)
-is 536.3 ps in the slow model and 317.4 ps in the fast one (dbb4ee9).
+is 543.9 ps in the slow model and 321.3 ps in the fast one (release 1.0).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -252,23 +248,23 @@ BUFx2_ASAP7_75t_L and load every output with 4 fF.
    * - ports
      - clock
      - budget in ``func``
-     - port registers from the mean, SS (dbb4ee9)
+     - port registers from the mean, SS (release 1.0)
      - same at FF
    * - ``pilot_*``
      - ``clk``
      - 410 ps, both directions
-     - -31.4 to -18.6 ps
-     - -21.2 to -11.3 ps
+     - -32.2 to -19.9 ps
+     - -22.2 to -12.0 ps
    * - ``est_*``
      - ``clk``
      - 460 ps, both directions
-     - -19.1 to +20.4 ps
-     - -7.2 to +14.2 ps
+     - -6.2 to +7.5 ps
+     - -1.6 to +5.4 ps
    * - ``tmr_*``
      - ``clk``
      - 510 ps, inputs only
-     - -7.6 to +17.7 ps
-     - -1.6 to +25.7 ps
+     - -22.9 to -9.5 ps
+     - -18.5 to -5.5 ps
    * - ``apb_*``
      - ``pclk``
      - 2.5 ns, both directions
@@ -287,10 +283,9 @@ BUFx2_ASAP7_75t_L and load every output with 4 fF.
 
 In ``shift`` every port has 5 ns, half the 10 ns period, against ``clk``, or against ``pclk`` for
 the APB ports, ``presetn`` and chain 15. Sign-off allows a port register 5% of the ``clk`` period
-(50.9 ps) from the mean. In dbb4ee9 our clock-skew check finds the 326 registers of the table
-within 31.4 ps of the mean at every corner. The sign-off counts 351 port registers on ``clk`` and
-finds one of them further out at SS (``prb_z[834]``, 53.2 ps early), and this is one of the open
-items.
+(50.9 ps) from the mean. In release 1.0 our clock-skew check finds the 326 registers of the table
+within 32.2 ps of the mean at every corner, and the sign-off finds all of its 351 port registers
+on ``clk`` within the limit.
 
 Resets
 ------
@@ -343,8 +338,8 @@ with ``+presetn_first``. Without it, the run asserts both resets together at pow
 seeds. So the rule stays. A reset controller that asserts both from one power-on reset meets it.
 
 In test mode (``test_mode`` = 1) each reset goes from its port straight to the registers. The flow
-repairs hold on that path in ``shift``, and in dbb4ee9 the path from ``rst_n`` into the core reset
-synchronizer's first stage has 29.5 ps of hold slack at SS.
+repairs hold on that path in ``shift``, and in release 1.0 no hold path in ``shift`` at SS has
+less than 25.1 ps of slack, that one included.
 
 Registers and bring-up
 ----------------------
@@ -373,7 +368,7 @@ Power
 ``make power`` writes the power report of the routed block into ``build/views/power/``. It takes
 the activity of the testbench's workload in ``func`` over a full-load window of sustained traffic
 (108,285 to 174,045 ns of the run) and an idle window after it (174,437 to 180,540 ns), with the
-extracted parasitics. For the routed design of dbb4ee9 it gives, in mW:
+extracted parasitics. For release 1.0 it gives, in mW:
 
 .. list-table::
    :header-rows: 1
@@ -388,43 +383,47 @@ extracted parasitics. For the routed design of dbb4ee9 it gives, in mW:
      - total
    * - TT
      - idle
-     - 0.613
-     - 0.214
-     - 0.243
-     - 1.070
+     - 0.602
+     - 0.201
+     - 0.254
+     - 1.057
      - 0.773
-     - 1.844
+     - 1.830
    * - TT
      - full load
-     - 5.223
-     - 4.688
-     - 18.251
-     - 28.162
+     - 5.249
+     - 4.672
+     - 18.296
+     - 28.217
      - 16.644
-     - 44.806
+     - 44.861
    * - SS
      - idle
-     - 0.698
-     - 0.534
-     - 1.905
-     - 3.137
+     - 0.690
+     - 0.527
+     - 1.964
+     - 3.180
      - 0.773
-     - 3.911
+     - 3.954
    * - SS
      - full load
-     - 4.413
-     - 4.170
-     - 16.195
-     - 24.777
+     - 4.434
+     - 4.160
+     - 16.305
+     - 24.898
      - 16.644
-     - 41.421
+     - 41.542
 
-The standard cells draw 3.80% of their full-load power at idle at TT and 12.66% at SS, against the
-limit of 15%. At idle the clock runs only on the always-on branch, the ungated roots of both clocks
-and one small branch (163 registers in all), while the 222 gated branches with the other 14,712
-registers are stopped. The macro figures are estimates from the kit's SRAM Liberty, which has a
-typical corner only, so the SS rows repeat the TT macro power. The sign-off's 49.45 mW (section
-Supplies) is a different figure, the mean over the whole workload with the fixed SRAM power added.
+The standard cells draw 3.74% of their full-load power at idle at TT and 12.77% at SS, against the
+limit of 15%. At idle the clock runs only on the always-on branch (99 registers, 316 uW of tree
+and 126 uW of registers at TT), the ungated root of ``clk`` (12 registers), the ungated root of
+``pclk`` (48 registers) and one small branch (4 registers), while the 222 gated branches with the
+other 14,712 registers are stopped and draw 29.9 uW in their tree and 42.6 uW in their registers.
+The registers that keep a clock hold the start parameters, the command control and the
+crossings, and none of them toggles in the idle window. The macro figures are estimates from the
+kit's SRAM Liberty, which has a typical corner only, so the SS rows repeat the TT macro power. The
+sign-off's 49.50 mW (section Supplies) is a different figure, the mean over the whole workload
+with the fixed SRAM power added.
 
 Scan
 ----
@@ -433,7 +432,7 @@ Full scan uses 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, shifted wi
 and ``test_mode`` = 1 and both clocks at 100 MHz. Chains 0 to 14 hold the ``clk`` flops and chain 15
 the ``pclk`` flops. The kit's scan flops have only an inverted output, so a chain that holds an odd
 number of inversions delivers its bits inverted. The lengths and the polarity are those of the
-routed netlist of dbb4ee9, which our scan-shift check traced and shifted (16 chains, 14,875 flops,
+routed netlist of release 1.0, which our scan-shift check traced and shifted (16 chains, 14,875 flops,
 650 to 949 per chain). Both ends of each chain are on the south edge on M5.
 
 .. list-table::
@@ -453,77 +452,77 @@ routed netlist of dbb4ee9, which our scan-shift check traced and shifted (16 cha
      - ``clk``
      - 948
      - as shifted in
-     - 27.85, 28.04
+     - 27.80, 28.00
    * - 2
      - ``clk``
      - 948
      - as shifted in
-     - 45.04, 45.23
+     - 44.99, 45.18
    * - 3
      - ``clk``
      - 949
      - inverted
-     - 62.22, 62.41
+     - 62.17, 62.36
    * - 4
      - ``clk``
      - 948
      - as shifted in
-     - 79.40, 79.60
+     - 79.36, 79.55
    * - 5
      - ``clk``
      - 948
      - as shifted in
-     - 96.59, 96.78
+     - 96.49, 96.68
    * - 6
      - ``clk``
      - 949
      - inverted
-     - 113.77, 113.96
+     - 113.68, 113.87
    * - 7
      - ``clk``
      - 948
      - as shifted in
-     - 130.96, 131.15
+     - 130.86, 131.05
    * - 8
      - ``clk``
      - 948
      - as shifted in
-     - 148.14, 148.33
+     - 148.04, 148.24
    * - 9
      - ``clk``
      - 949
      - inverted
-     - 165.32, 165.52
+     - 165.18, 165.37
    * - 10
      - ``clk``
      - 948
      - as shifted in
-     - 182.51, 182.70
+     - 182.36, 182.56
    * - 11
      - ``clk``
      - 948
      - as shifted in
-     - 199.69, 199.88
+     - 199.55, 199.74
    * - 12
      - ``clk``
      - 949
      - inverted
-     - 216.88, 217.07
+     - 216.73, 216.92
    * - 13
      - ``clk``
      - 948
      - as shifted in
-     - 234.06, 234.30
+     - 233.87, 234.06
    * - 14
      - ``clk``
      - 948
      - as shifted in
-     - 251.24, 251.48
+     - 251.05, 251.24
    * - 15
      - ``pclk``
      - 650
      - as shifted in
-     - 213.47, 213.66
+     - 213.28, 213.47
 
 What is estimated
 -----------------
@@ -542,12 +541,11 @@ figure are estimates:
 Sign-off state
 --------------
 
-The last whole sign-off run, on the routed design of dbb4ee9, ended SIGNOFF FAIL: 19 checks passed,
-four failed and five were open. Of the goals, only the die area failed, at 43,595 um² against at
-most 43,560 um², from the outline of that run (section Outline and pins). The ir, drc and lvs checks
-failed only because the pending list of the sign-off configuration (``signoff/pending``) still held
-a row for each of them with no miss left under it. Their own items passed (the DRC deck on 92 of the
-die's 459 windows), and the list no longer holds those rows. The open classes are listed below, and
+The sign-off run of release 1.0 ended SIGNOFF FAIL: 21 checks passed, two failed and four were
+open. routing and goals failed only because the pending list (``signoff/pending``) still held
+rows for the router's last violation and the die area, with no miss left under them. The router
+ended clean and the die is 43,559 um² against at most 43,560 um², and those rows are gone. IR,
+DRC (the deck on 92 of the die's 459 windows) and LVS passed. The open classes are below, and
 their figures are on the pending list.
 
 .. list-table::
@@ -555,24 +553,18 @@ their figures are on the pending list.
 
    * - class
      - open item
-   * - routing
-     - one M4 spacing violation left by the router, between the taps memory's edge and an LS1
-       read-data net
    * - slack
-     - setup in ``func`` at SS, hold at FF on scan inputs in both modes, and setup in ``shift`` on
-       ``scan_en`` into the ``pclk`` flops
+     - setup in ``func`` at SS, -101.9 ps on 418 endpoints, from the ungated datapath registers
+       into the lanes; hold at FF, -3.4 ps on one scan input in both modes
    * - clocks
-     - clock pins over the 60 ps slew at TT behind the tree's delay buffers, and one port register
-       more than 50.9 ps from the mean at SS
+     - 91 clock pins over the 60 ps slew at TT, worst 93.6 ps
    * - electrical
-     - pins over the Liberty's 320 ps data slew at SS and TT on the scan-enable tree
+     - 3 pins over the Liberty's 320 ps data slew at SS, worst 335.8 ps
    * - rtl
-     - registers and SRAM inputs of the routed netlist whose next states differ from the RTL in the
-       check, while the testbench passes on the synthesized and the routed netlists
+     - registers and SRAM inputs of the routed netlist that the check can't match to the RTL or
+       finds different, while the testbench passes on the synthesized and the routed netlists
    * - our own checks
-     - the SRAM clocks' lead on the mean arrival, outside 30 to 90 ps for two of the six SRAMs at
-       SS and TT and three at FF
+     - OWN_OPEN
 
-The idle ratio, open in e199684 because it was not measured, is now measured and met (section
-Power). So the timing models of dbb4ee9 describe a block that does not yet close 983.04 MHz at SS,
-and its routing still holds one spacing violation.
+The timing models of release 1.0 therefore describe a block that does not yet close 983.04 MHz
+at SS.

@@ -824,6 +824,15 @@ memory branch whose arrival comes nearest 60 ps ahead of the registers at the ma
 registers of ``pilot_*``, ``est_*`` and ``tmr_*`` more than 15 ps early get a BUFx4f in front of
 them, and late ones move one level up their leaf's tree.
 
+The tree of release 1.0 (b4cb828) misses this budget. At SS its ``clk`` flops see 405.5 to
+549.7 ps, with a mean of 458.9 ps against about 410 ps. The worst setup paths show where the
+skew goes: the ungated datapath registers hang behind a branch buffer that reaches one of its
+leaves over 65 ps of wire, so they clock about 125 ps after the registers they feed, against the
+25 ps of the budget. The port registers lie within 32.2 ps of the mean at every corner, the
+SRAM clocks lead by 30.5 to 76.6 ps, and 91 clock pins exceed 60 ps of slew at TT (worst
+93.6 ps). The figures are those of the own clock-skew check and of sign-off (run record
+*Release 1.0*).
+
 Resets
 ------
 
@@ -1028,7 +1037,7 @@ synthesis of the full function at that lane count gave 114,924 cells on the firs
 and 99,176 once the RTL was restructured for timing (4860bd9). No lane count within 3 to 6 comes
 near the target, so the block is built at ``LANES`` = 3 and its planned size is about 100,000
 synthesized cells. The clock tree, timing and hold repair and the scan-input delay cells bring it
-to about 120,000 after routing (121,077 in the routed design of e199684). The function stays
+to about 107,000 after routing (106,966 in release 1.0, b4cb828). The function stays
 whole at this size, and no cell is added to reach a count.
 
 Two things account for most of the difference. Every flop that the flow may use has only an
@@ -1339,9 +1348,10 @@ sign-off's figures exactly.
      - 25.4 mV (3.63%), at the taps memory
      - 9.4 mV (1.35%), at LS buffer 0 on the west edge
 
-The block thus uses about 2.1% of the 3% on VSS and 1.35% on VDD, and the rest (about 6 mV and
-11 mV) is left to the parent's grid and the package, because the drops of the two levels add.
-These figures come from the experiment, and the sign-off figure of the next routed run will
-replace them.
+Sign-off of the routed designs confirms the experiment: 2.05% (14.3 mV) on VSS and 1.34% on VDD
+in dbb4ee9, and 2.04% (14.3 mV, at the tracker memory) on VSS and 1.34% (9.4 mV, at LS buffer 0)
+on VDD in release 1.0 (b4cb828). The block thus uses about 2.05% of the 3% on VSS and 1.35% on
+VDD, and the rest (about 6.7 mV and 11.6 mV) is left to the parent's grid and the package,
+because the drops of the two levels add.
 
 Cells are LVT, and SLVT may repair critical paths up to 35% of all cells.

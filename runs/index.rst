@@ -168,3 +168,23 @@ Synthesis rows are timed with ideal clocks and no wires. Area is standard cells 
      - 0
      - 1 router violation; sign-off drc clean, lvs clean
      - 21,355 (15,224 cells, 6,131 macros)
+   * - `Release 1.0 <2026-12-26-release.rst>`_, tree stage of 670cc27 (stopped on the ``scan_en`` case value)
+     - 670cc27
+     - clock tree, stopped in its summary
+     - 100,426 (before repair)
+     - -73.2 (placement estimate, before repair)
+     - -8.3
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+   * - `Release 1.0 <2026-12-26-release.rst>`_ (SIGNOFF FAIL; func mode, SS, from sign-off)
+     - b4cb828, fresh clone
+     - GDS; whole sign-off run, own checks, views, power report, read-back
+     - 106,966
+     - -101.9
+     - -9.2
+     - -3.4 (FF, 1 scan input, func and shift)
+     - 0
+     - 0 router violations; sign-off drc clean, lvs clean
+     - 21,417 (15,286 cells, 6,131 macros)
