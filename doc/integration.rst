@@ -546,7 +546,8 @@ open. routing and goals failed only because the pending list (``signoff/pending`
 rows for the router's last violation and the die area, with no miss left under them. The router
 ended clean and the die is 43,559 um² against at most 43,560 um², and those rows are gone. IR,
 DRC (the deck on 92 of the die's 459 windows) and LVS passed. The open classes are below, and
-their figures are on the pending list.
+their figures are on the pending list. Our own checks (scan shift, SLVT share, utilization,
+clock skew with the SRAM leads, idle power) and the views read-back passed.
 
 .. list-table::
    :header-rows: 1
@@ -563,8 +564,6 @@ their figures are on the pending list.
    * - rtl
      - registers and SRAM inputs of the routed netlist that the check can't match to the RTL or
        finds different, while the testbench passes on the synthesized and the routed netlists
-   * - our own checks
-     - OWN_OPEN
 
 The timing models of release 1.0 therefore describe a block that does not yet close 983.04 MHz
 at SS.

@@ -187,6 +187,15 @@ The views read-back passed. The power report was written from the checkout marke
     SS     idle        0.690      0.527      1.964      3.180      0.773      3.954
     SS     load        4.434      4.160     16.305     24.898     16.644     41.542
 
+``make views-check-selftest`` then renamed one LEF pin (``est_valid``) and one constrained port
+(``pilot_valid``) in copies of these views, and the check failed on both, as it must:
+
+.. code-block:: text
+
+    FAIL 423 of 424 LEF pins (2 supply: VDD, VSS) have a label on the pin's layer within its shape: est_valid_renamed (LEF ['M4'], GDS none)
+    FAIL func: no warning or error from libraries, netlist, SPEF or SDC: Warning 366: che_func.sdc line 324, port 'pilot_valid_missing' not found. ...
+    FAIL views_check: 5 failed
+
 In ``shift`` OpenSTA leaves the scan inputs behind clock gates untimed, since the gates' test
 enable is held at 1; the check counts them and fails only where no clock reaches a scan input.
 
