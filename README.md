@@ -9,14 +9,14 @@ on its own 200 MHz clock, and full scan.
 
 ![placed che](doc/layout.png)
 
-The block is **not signed off**. Release 1.0 is b4cb828: from a fresh clone with an empty
-`build/`, `make signoff SIGNOFF_FLAGS=--record` rebuilt every stage to GDS, ran the whole
-`signoff run`, the own checks, the hand-off views with the power report and the views read-back
-(runs: Release 1.0). The sign-off run gave SIGNOFF FAIL: 21 checks passed, routing and goals failed only on
-pending rows that had nothing left under them (the router's violation and the die area are
-fixed, and the rows are now gone), and rtl, slack, clocks and electrical stay open. Every miss
-stands in `signoff/pending` with its figure and cause, and the release goes out from this routed
-database as the best one so far. The table gives each target against the release run's figure.
+The block is **not signed off**. Release 1.0 is b4cb828: from a fresh clone with an empty `build/`,
+`make signoff SIGNOFF_FLAGS=--record` rebuilt every stage to GDS, ran the whole `signoff run`, the
+own checks, the hand-off views with the power report and the views read-back (runs: Release 1.0).
+The sign-off run gave SIGNOFF FAIL: 21 checks passed, routing and goals failed only on pending rows
+that had nothing left under them (the router's violation and the die area are fixed, and the rows
+are now gone), and rtl, slack, clocks and electrical stay open. Every miss stands in
+`signoff/pending` with its figure and cause, and the release goes out from this routed database as
+the best one so far. The table gives each target against the release run's figure.
 
 | target | specification | release 1.0 (b4cb828) | check |
 | --- | --- | --- | --- |
@@ -54,19 +54,19 @@ database as the best one so far. The table gives each target against the release
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL (open: rtl, slack, clocks, electrical) | signoff |
 
 Closed: the specification with its corrected size, the bit-exact reference model, the RTL at full
-size, the testbench with its figures within the goals, mutants and coverage (in CI), constraints
-by mode, the flow to GDS with its checks, the die area, the router's convergence, DRC and LVS, the
-power grid within its IR limit, the port-register window, the SRAM clock leads, the idle power ratio, the whole
-sign-off run on the routed design, and the hand-off views with the power report and their
-read-back.
+size, the testbench with its figures within the goals, mutants and coverage (in CI), constraints by
+mode, the flow to GDS with its checks, the die area, the router's convergence, DRC and LVS, the
+power grid within its IR limit, the port-register window, the SRAM clock leads, the idle power
+ratio, the whole sign-off run on the routed design, and the hand-off views with the power report
+and their read-back.
 
 Open: setup in func mode, whose worst paths launch from the ungated datapath registers behind a
-long leaf wire of the builder's tree; one scan input 3.4 ps short of hold at FF; clock-pin slew
-at TT on 91 pins; three pins over the data slew limit at SS; and the rtl check, which fails on the synthesized netlist already. There is no post-route repair on the
-extracted parasitics yet. The design is flat, so no script joins timing across a hierarchy. The
-constraints set no limit on clock-path slew, so no own clock-slew check is needed; the kit's
-clock-pin slew falls to the sign-off command's clocks check, and Liberty's limits to its
-electrical check.
+long leaf wire of the builder's tree; one scan input 3.4 ps short of hold at FF; clock-pin slew at
+TT on 91 pins; three pins over the data slew limit at SS; and the rtl check, which also failed on
+the synthesized netlist when that was checked. There is no post-route repair on the extracted
+parasitics yet. The design is flat, so no script joins timing across a hierarchy. The constraints
+set no limit on clock-path slew, so no own clock-slew check is needed; the kit's clock-pin slew
+falls to the sign-off command's clocks check, and Liberty's limits to its electrical check.
 
 ## RTL freeze
 
