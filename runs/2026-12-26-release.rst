@@ -52,8 +52,9 @@ Stages
    * - fill, final report, GDS
      - 10 min
      - 5.0 GB
-     - setup -101.9 ps at SS (418 endpoints), hold -5.2 ps at FF on two paths from ``scan_en``,
-       which the flow's constraints leave free, and -3.4 ps on one scan input
+     - setup -101.9 ps at SS (418 endpoints); hold at FF misses on 4 endpoints, worst -5.2 ps
+       from ``scan_en``, which the flow's constraints leave free, and -3.4 ps on one scan input
+
 Sign-off
 --------
 
