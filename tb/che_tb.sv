@@ -1708,13 +1708,34 @@ module che_tb;
       finish_run();
     endtask
 
+    // From idle every root gate is closed, so the core reset reaches the estimate port only at the
+    // first edge through the reopened datapath gate. That is the fifth clk edge after rst_n falls,
+    // or the sixth with a metastable first stage, so the port holds its last estimate up to the
+    // fourth edge. A gate left open would let the reset through one edge earlier.
+    static task core_reset_from_idle();
+      logic [143:0] held;
+      clk_cycles(40);
+      held = {est_valid, est_last, est_port, est_sc, est_data};
+      if (held[143] || !held[142])
+        fatal("the estimate port should hold the last estimate of a symbol before the core reset from idle");
+      core_reset_assert();
+      @(negedge clk);
+      for (int count = 1; count <= 6; count++) begin
+        @(negedge clk);
+        if (count <= 4 && {est_valid, est_last, est_port, est_sc, est_data} !== held)
+          error($sformatf("estimate port changed at clk edge %0d after rst_n fell from idle", count));
+        if (count == 6 && est_valid)
+          error("est_valid high at the sixth clk edge after rst_n fell from idle");
+      end
+    endtask
+
     // CONFIG written once the APB side has seen the core reset, so that it is sent only after the
     // reset, and a start soon after the reset
     static task config_through_core_reset();
       logic [31:0] status;
       bit slverr;
       load_segment("resets", 10);
-      core_reset_assert();
+      core_reset_from_idle();
       poll_status(CORE_RESET, 1'b1, 20, status);
       apb_write(CONFIG, info_mem[4], slverr);
       if (slverr)

@@ -853,6 +853,27 @@ def tracker():
     seg = case.segment("basis, tracker and covariance of subband 2 read back; one symbol",
                        read_state=(2,))
     seg.symbol(case.symbol(0b0011, 1, 16, 8), link)
+
+    # A P that is not positive definite clamps q to beta, so g grows large. W' must saturate over
+    # the whole range of its sum, and the overflows above stay below twice full scale, so here
+    # W'[0][0] is driven to between 32 and 64 times full scale before it saturates.
+    indefinite = (8000000, -8000000, 0, 0)
+    seg = case.segment("P of subband 2 written as (%d, %d, %d, %d): q is clamped to beta, and in the first"
+                       " PRB the real part of W'[0][0] lies between -64 and -32 before it saturates"
+                       % indefinite, write_state=tracker_words(indefinite))
+    seg.symbol(case.symbol(0b1111, 1, 16, 8), link, amplitude=2.0)
+    trace = []
+    cov_k, track_kt, tap_set = case.config
+    copy.deepcopy(case.model).run([dict(e["sym"], cov_k=cov_k, track_kt=track_kt, tap_set=tap_set)
+                                   for e in seg.starts], seg.pilots, trace=trace)
+    first = trace[0]
+    (w_i, _), (e_i, e_q), (g_i, g_q) = first["W_in"][0][0], first["e"][0], first["g"][0]
+    total = (w_i << 15) + e_i * g_i + e_q * g_q
+    if not (first["q_sum"] < first["B"] and -(64 << 30) <= total < -(32 << 30)):
+        raise RuntimeError("W'[0][0] before saturation is %.2f, not between -64 and -32" % (total / 2 ** 30))
+    seg = case.segment("basis, tracker and covariance of subband 2 read back; one symbol",
+                       read_state=(2,))
+    seg.symbol(case.symbol(0b0011, 1, 16, 8), link)
     return case
 
 

@@ -43,7 +43,7 @@ the best one so far. The table gives each target against the release run's figur
 | static IR drop | at most 3% per rail | 2.04% (VSS, 14.3 mV at the tracker memory); VDD 1.34% | signoff ir |
 | power, workload at TT | recorded | 49.5 mW | signoff power |
 | idle ratio of standard-cell power | at most 15% | 3.74% at TT (12.77% at SS) | own idle_power and `make power` |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | signoff mutants |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 (29 of 30 with the bench of this commit, run by `signoff run --only mutants`) | signoff mutants |
 | coverage, lines and branches | 90% | 100%, 99.71% | signoff coverage |
 | gate simulation, every run from random starts | pass | 22 of 22 on the synthesized and routed netlists | signoff gatesim |
 | equivalence, structure, crossings, size, macros, placement, grid, sdc, constrained, exceptions, corners, parasitics | pass | pass | signoff |
@@ -141,10 +141,16 @@ synthesis that keeps the hierarchy.
   buffer 1 leads by 30.5 ps at FF, at the edge of the window.
 - No repair runs on the extracted parasitics, so what the global-route estimate misses stays:
   three data pins over the slew limit at SS, and one scan input 3.4 ps short of hold at FF.
-- Mutants: survivors 21, 22 and 24 only hold clock gates or a read register open, which the ports
-  do not show; the RTL has assertions that catch each of them, but the sign-off command's mutant
-  runs carry no assertions. Survivor 100 (gain start at a subband's close) is equivalent by
-  reading. Survivor 26 (a constant in a rounder's overflow logic) is not yet analysed.
+- Mutants: survivors 22 and 100 stay. Mutant 22 lets the covariance memory's read register load
+  on writes too, and both readers of that register sample it two cycles after their own read, so
+  the extra loads never reach a port; the assertion in the memory wrapper catches it, but the
+  sign-off command's mutant runs carry no assertions. Mutant 100 restarts the gain unit in every
+  cycle but the first of a close, and its result comes from inputs that don't change before the
+  unit's answer is used. Both read as equivalent at the ports, and every bench run gave
+  cycle-identical outputs with each of them, which supports that reading but proves nothing.
+  Mutants 21 and 24 (root gates held open) are caught by the core reset from idle in the resets
+  run, and 26 (the rounder's overflow at 32 to 64 times full scale) by segment 07 of the tracker
+  case, which writes an indefinite P over APB; pilots alone never drive W' that far.
 - The rtl check reports thousands of registers that it cannot match or that differ, on the
   synthesized netlist already, while the bench passes on both netlists and a lockstep simulation of
   RTL and synthesized netlist agreed at every output for 3,000 random cycles. Its list holds 347

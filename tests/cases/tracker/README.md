@@ -10,3 +10,5 @@ The bench plays the segments below in order; each folder holds one segment.
 - 04: basis, tracker and covariance of subband 2 read back; one symbol
 - 05: basis of subband 2 written with full-scale entries, P00 and P11 near the top of their range; a symbol at eight times the usual level saturates M, y, h and e of the tracker
 - 06: basis, tracker and covariance of subband 2 read back; one symbol
+- 07: P of subband 2 written as (8000000, -8000000, 0, 0): q is clamped to beta, and in the first PRB the real part of W'[0][0] lies between -64 and -32 before it saturates
+- 08: basis, tracker and covariance of subband 2 read back; one symbol
