@@ -1,9 +1,11 @@
 # Clock tree, routing, GDS and hand-off views of che
 
 include flow/config_drt.mk
+include flow/config_repair.mk
 
 CTS_ODB = $(CHE_RESULTS)/4_cts.odb
 GRT_ODB = $(CHE_RESULTS)/5_1_grt.odb
+DRT_ODB = $(CHE_RESULTS)/5_2_route_drt.odb
 ROUTED_ODB = $(CHE_RESULTS)/5_route.odb
 FINAL_ODB = $(CHE_RESULTS)/6_final.odb
 FINAL_GDS = $(CHE_RESULTS)/6_final.gds
@@ -40,6 +42,9 @@ $(CHE_STAMPS)/grt.sha: FORCE
 		flow/shift_hold.tcl constraints/che_shift.sdc flow/route_summary.tcl)
 $(CHE_STAMPS)/route.sha: FORCE
 	$(call che_stamp,flow/config_route.mk flow/config_drt.mk)
+$(CHE_STAMPS)/route_repair.sha: FORCE
+	$(call che_stamp,flow/config_repair.mk flow/route_repair_post.tcl flow/route_repair_drt.tcl flow/clock_split.tcl flow/route_summary.tcl \
+		constraints/che_shift.sdc)
 $(CHE_STAMPS)/final.sha: FORCE
 	$(call che_stamp,flow/config_route.mk flow/final_layers.tcl flow/final_timing.tcl)
 
@@ -49,8 +54,16 @@ $(CTS_ODB): $(PLACED_ODB) $(CHE_STAMPS)/cts.sha
 $(GRT_ODB): $(CTS_ODB) $(CHE_STAMPS)/grt.sha
 	$(CHE_ORFS_LATE) do-5_1_grt
 
-$(ROUTED_ODB): $(GRT_ODB) $(CHE_STAMPS)/route.sha
+# The router's own result is kept apart, so that the repair on its extracted parasitics can run
+# again alone.
+$(DRT_ODB): $(GRT_ODB) $(CHE_STAMPS)/route.sha
 	$(CHE_ORFS_LATE) NUM_CORES=$(CHE_DRT_THREADS) do-5_2_route
+	cp $(CHE_RESULTS)/5_2_route.odb $@
+
+$(ROUTED_ODB): $(DRT_ODB) $(CHE_STAMPS)/route_repair.sha
+	$(CHE_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/route_repair_post.tcl RUN_LOG_NAME_STEM=5_2_route_repair
+	$(CHE_ORFS_LATE) NUM_CORES=$(CHE_DRT_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair_drt.tcl \
+		RUN_LOG_NAME_STEM=5_2_route_repair_drt
 	$(CHE_ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FINAL_ODB): $(ROUTED_ODB) $(CHE_STAMPS)/final.sha
