@@ -6,7 +6,8 @@
 # design slew, since a copy there moves whole leaf groups in time.
 export CHE_ECO_LEAF_SLEW_PS = 55
 export CHE_ECO_BRANCH_SLEW_PS = 150
-# Hold margin on the extracted parasitics, for both modes
-export CHE_ECO_HOLD_MARGIN = 5
-# Setup margin of the repair, for the new route's differences from the first
-export CHE_ECO_SETUP_MARGIN = 10
+# Hold margin on the extracted parasitics, for both modes. With 5 ps the second route of the
+# first trial left 7.4 ps of hold missing at FF.
+export CHE_ECO_HOLD_MARGIN = 10
+# Setup margin of the repair, for the second route's differences from the first
+export CHE_ECO_SETUP_MARGIN = 20

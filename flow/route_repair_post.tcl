@@ -12,6 +12,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+# The session doesn't inherit the flow's barred cells. Without them the first trial's slew repair
+# put an HB1xp67 on a long wire of the worst setup path (154 ps).
+set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] route_summary.tcl]
 source [file join [file dirname [info script]] clock_split.tcl]
 
