@@ -824,6 +824,15 @@ memory branch whose arrival comes nearest 60 ps ahead of the registers at the ma
 registers of ``pilot_*``, ``est_*`` and ``tmr_*`` more than 15 ps early get a BUFx4f in front of
 them, and late ones move one level up their leaf's tree.
 
+After detailed routing the tree is checked once more on extracted parasitics, because the router
+makes long clock wires slower than the builder's estimate. The builder places its buffers where
+its geometric tree branches, so a leaf or branch buffer can sit 30 to 100 um from most of its
+sinks. Where a buffer's sinks see more than 55 ps of slew at SS (registers) or 150 ps (buffers
+only), its sinks are parted in two groups by location, and the farther group gets a copy of the
+buffer among them on the same input net, so that both groups stay at the same depth of the tree.
+Slew, setup (20 ps margin) and hold (10 ps, in both modes) are then repaired on the same
+parasitics, and the design is routed again (run record *Repair on extracted parasitics*).
+
 The tree of release 1.0 (b4cb828) misses this budget. At SS its ``clk`` flops see 405.5 to
 549.7 ps, with a mean of 458.9 ps against about 410 ps. The worst setup paths show where the
 skew goes: the ungated datapath registers hang behind a branch buffer that reaches one of its

@@ -188,3 +188,13 @@ Synthesis rows are timed with ideal clocks and no wires. Area is standard cells 
      - 0
      - 0 router violations; sign-off drc clean, lvs clean
      - 21,417 (15,286 cells, 6,131 macros)
+   * - `Repair on extracted parasitics <2026-12-26-route-repair.rst>`_, trial 1 (final report, SS; sign-off stopped)
+     - 4b61f25 on the release route
+     - second route, fill and final report
+     - 107,137
+     - -143.3
+     - -3.3
+     - -7.4 (FF, 5 endpoints)
+     - 0
+     - 0 router violations; not signed off
+     - not recorded

@@ -43,7 +43,7 @@ the best one so far. The table gives each target against the release run's figur
 | static IR drop | at most 3% per rail | 2.04% (VSS, 14.3 mV at the tracker memory); VDD 1.34% | signoff ir |
 | power, workload at TT | recorded | 49.5 mW | signoff power |
 | idle ratio of standard-cell power | at most 15% | 3.74% at TT (12.77% at SS) | own idle_power and `make power` |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 (29 of 30 with the bench of this commit, run by `signoff run --only mutants`) | signoff mutants |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20; 29 of 30 and 19 of 20 with the bench of 7ba1d1a (CI of 4b61f25) | signoff mutants |
 | coverage, lines and branches | 90% | 100%, 99.71% | signoff coverage |
 | gate simulation, every run from random starts | pass | 22 of 22 on the synthesized and routed netlists | signoff gatesim |
 | equivalence, structure, crossings, size, macros, placement, grid, sdc, constrained, exceptions, corners, parasitics | pass | pass | signoff |
@@ -118,7 +118,11 @@ database, and the floorplan check together with its run on a wrong target.
 `make` builds through the final stages into `build/`; `make signoff` runs the whole sign-off
 and the own checks. Detailed routing runs on 10 threads to at most iteration 20 of the router
 (`flow/config_drt.mk`); in the release run it took 1 h 51 min, peaked at 41.7 GB and ended clean
-after iteration 4, so the machine wants about 45 GB free for it. `make route-eco` removes and
+after iteration 4, so the machine wants about 45 GB free for it. After the route, a repair stage
+extracts the routed design, splits clock nets whose sinks see high slew, repairs slew, setup and
+hold on the extracted parasitics and routes the design a second time (`flow/route_repair_post.tcl`,
+settings in `flow/config_repair.mk`), which adds about 2 h to a run from scratch; the router's
+first result stays in `5_2_route_drt.odb`, so the repair can run again alone. `make route-eco` removes and
 routes again the nets that the router's last violations name; its first trial ran the router over
 the whole die again and was stopped, so it is not part of the route stage. `make views` writes the hand-off views into
 `build/views/`: GDS, the netlist with and without supply pins, SPEF, abstract LEF, the SDC of each
