@@ -79,6 +79,9 @@ release:
      - 436.2 to 586.3 ps, mean 492.4
      - 432.3 to 559.7 ps, mean 484.9
 
+.. image:: 2026-12-26-route-repair.png
+   :alt: trial 1 after its second route, from the final report
+
 The split did what it was for: ``front_step[0]`` now clocks at 531.2 ps against 575.4 ps before.
 But the same path got a wire buffer from the slew repair, an HB1xp67 with 289 ps of slew and
 154 ps of delay. The repair session had not inherited the flow's barred cells (``*xp*`` and the
@@ -86,3 +89,28 @@ hold buffers among them), so it used weak cells, which also gave the 43 slew mis
 on a memory read register's path to the command port, a path that the second route made faster
 than the first. The sign-off run of this trial was stopped so that trial 2 could start. The stage
 now bars the flow's cells (06639eb) and works to margins of 20 ps for setup and 10 ps for hold.
+
+Trial 2 (06639eb)
+-----------------
+
+With the flow's cells barred, slew repair added 138 buffers, setup repair at 20 ps resized 1,095
+cells (994 of them to a faster threshold voltage), and hold repair at 10 ps added 90 buffers.
+1,302 cells were new or resized. On the first route's parasitics, where the new nets have none,
+the repaired design stood at -1.3 ps of setup at SS (one endpoint) and +10.1 ps of hold at FF.
+Global routing of the repaired placement had no overflow, and its estimate gave -104.3 ps of
+setup at SS on 407 endpoints and -8.8 ps of hold at FF on 8. That estimate missed the extracted
+figures by 40 to 55 ps in both earlier routes, so it decides nothing here.
+
+The second route reached 36,741, 5,717, 3,904, 128, 4, 1 and 1 violations after iterations 0 to 6
+and was still running when these records were written, so trial 2 has no extracted figures and no
+sign-off run. The router's first result and the stage's settings are kept, so the trial can be
+routed again from ``5_2_route_drt.odb`` without the first route.
+
+Not run or not checked
+----------------------
+
+- No sign-off run has judged either trial. The figures of trial 1 are OpenROAD's final report.
+- The split copies' effect was seen only after routing. During the repair their nets have no
+  parasitics, since the resizer refuses placement estimates beside extracted ones.
+- The cause at the tree stage, the builder's buffers placed at its geometric branch points, is not
+  changed. Moving them among their sinks before routing is the next step on that side.

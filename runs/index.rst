@@ -198,3 +198,13 @@ Synthesis rows are timed with ideal clocks and no wires. Area is standard cells 
      - 0
      - 0 router violations; not signed off
      - not recorded
+   * - `Repair on extracted parasitics <2026-12-26-route-repair.rst>`_, trial 2 (router still running at 1 violation)
+     - 06639eb on the release route
+     - repair and global route; detailed route to iteration 6
+     - 107,246 (repaired placement)
+     - -104.3 (global-route estimate)
+     - -13.1 (estimate)
+     - -8.8 (FF, estimate)
+     - 0
+     - 1 router violation after iteration 6, route not finished
+     - not recorded

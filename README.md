@@ -63,8 +63,11 @@ and their read-back.
 Open: setup in func mode, whose worst paths launch from the ungated datapath registers behind a
 long leaf wire of the builder's tree; one scan input 3.4 ps short of hold at FF; clock-pin slew at
 TT on 91 pins; three pins over the data slew limit at SS; and the rtl check, which also failed on
-the synthesized netlist when that was checked. There is no post-route repair on the extracted
-parasitics yet. The design is flat, so no script joins timing across a hierarchy. The constraints
+the synthesized netlist when that was checked. A repair stage on the extracted parasitics of the
+route now follows detailed routing (runs: Repair on extracted parasitics). Its first trial on the
+release route took the setup misses from 418 to 149 endpoints but the worst to -143.3 ps, because
+its session lacked the flow's barred cells; its second trial was still being routed when these
+records were written, so neither is signed off and the release figures stand. The design is flat, so no script joins timing across a hierarchy. The constraints
 set no limit on clock-path slew, so no own clock-slew check is needed; the kit's clock-pin slew
 falls to the sign-off command's clocks check, and Liberty's limits to its electrical check.
 
@@ -143,8 +146,12 @@ synthesis that keeps the hierarchy.
 - The tree stage hangs the SRAM clock buffers on taps up to 163 um away, so their lead over the
   registers moves with the corner. In the release run every lead lies within 30 to 90 ps, but LS
   buffer 1 leads by 30.5 ps at FF, at the edge of the window.
-- No repair runs on the extracted parasitics, so what the global-route estimate misses stays:
-  three data pins over the slew limit at SS, and one scan input 3.4 ps short of hold at FF.
+- In the release, no repair ran on the extracted parasitics, so what the global-route estimate
+  missed stays: three data pins over the slew limit at SS, and one scan input 3.4 ps short of hold
+  at FF. The repair stage that follows the route now has no signed-off result yet.
+- The tree builder places its leaf and branch buffers at the branch points of its geometric tree,
+  30 to 100 um from most of their sinks on 22 nets of the release. The repair stage splits those
+  nets after routing; the placement at the tree stage itself is unchanged.
 - Mutants: survivors 22 and 100 stay. Mutant 22 lets the covariance memory's read register load
   on writes too, and both readers of that register sample it two cycles after their own read, so
   the extra loads never reach a port; the assertion in the memory wrapper catches it, but the
