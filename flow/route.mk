@@ -3,11 +3,14 @@
 include flow/config_drt.mk
 include flow/config_repair.mk
 include flow/config_vt.mk
+include flow/config_fix.mk
 
 CTS_ODB = $(CHE_RESULTS)/4_cts.odb
 GRT_ODB = $(CHE_RESULTS)/5_1_grt.odb
 DRT_ODB = $(CHE_RESULTS)/5_2_route_drt.odb
 SECOND_ODB = $(CHE_RESULTS)/5_2_route_second.odb
+VT_ODB = $(CHE_RESULTS)/5_2_route_vt.odb
+FIXED_ODB = $(CHE_RESULTS)/5_2_route_fixed.odb
 ROUTED_ODB = $(CHE_RESULTS)/5_route.odb
 FINAL_ODB = $(CHE_RESULTS)/6_final.odb
 FINAL_GDS = $(CHE_RESULTS)/6_final.gds
@@ -45,11 +48,14 @@ $(CHE_STAMPS)/grt.sha: FORCE
 $(CHE_STAMPS)/route.sha: FORCE
 	$(call che_stamp,flow/config_route.mk flow/config_drt.mk)
 $(CHE_STAMPS)/route_repair.sha: FORCE
-	$(call che_stamp,flow/config_repair.mk flow/route_repair_post.tcl flow/route_repair_drt.tcl flow/clock_split.tcl flow/route_summary.tcl \
+	$(call che_stamp,flow/config_repair.mk flow/route_repair_post.tcl flow/route_edits.tcl flow/route_drt.tcl flow/clock_split.tcl flow/route_summary.tcl \
 		constraints/che_shift.sdc)
 $(CHE_STAMPS)/route_vt.sha: FORCE
-	$(call che_stamp,flow/config_vt.mk flow/route_vt_extract.tcl flow/route_vt_eco.tcl flow/route_vt_check.tcl flow/vt_eco.tcl \
+	$(call che_stamp,flow/config_vt.mk flow/route_extract.tcl flow/route_vt_eco.tcl flow/route_vt_check.tcl flow/vt_eco.tcl \
 		flow/route_summary.tcl constraints/che_func.sdc constraints/che_shift.sdc)
+$(CHE_STAMPS)/route_fix.sha: FORCE
+	$(call che_stamp,flow/config_fix.mk flow/route_fix.tcl flow/route_edits.tcl flow/route_drt.tcl flow/clock_split.tcl \
+		flow/route_layers.tcl flow/route_summary.tcl constraints/che_func.sdc constraints/che_shift.sdc)
 $(CHE_STAMPS)/final.sha: FORCE
 	$(call che_stamp,flow/config_route.mk flow/final_layers.tcl flow/final_timing.tcl)
 
@@ -67,15 +73,33 @@ $(DRT_ODB): $(GRT_ODB) $(CHE_STAMPS)/route.sha
 
 $(SECOND_ODB): $(DRT_ODB) $(CHE_STAMPS)/route_repair.sha
 	$(CHE_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/route_repair_post.tcl RUN_LOG_NAME_STEM=5_2_route_repair
-	$(CHE_ORFS_LATE) NUM_CORES=$(CHE_DRT_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair_drt.tcl \
-		RUN_LOG_NAME_STEM=5_2_route_repair_drt
-	cp $(CHE_RESULTS)/5_2_route.odb $@
+	$(CHE_ORFS_LATE) NUM_CORES=$(CHE_DRT_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/route_drt.tcl \
+		RUN_LOG_NAME_STEM=5_2_route_repair_drt CHE_DRT_INPUT=5_2_route_repaired CHE_DRT_OUTPUT=5_2_route_second
 
-# Threshold-voltage swaps on the second route's extracted parasitics, with its wires kept
-$(ROUTED_ODB): $(SECOND_ODB) $(CHE_STAMPS)/route_vt.sha
-	$(CHE_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/route_vt_extract.tcl RUN_LOG_NAME_STEM=5_2_route_vt_extract
-	$(CHE_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/route_vt_eco.tcl RUN_LOG_NAME_STEM=5_2_route_vt_eco
-	$(CHE_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/route_vt_check.tcl RUN_LOG_NAME_STEM=5_2_route_vt_check
+# Extraction of the route $(1), threshold-voltage swaps on its parasitics into $(2) with every
+# wire kept, and the figures after them; $(3) names the logs
+define che_vt_stage
+	$(CHE_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=$(3)_extract CHE_EXTRACT=$(1)
+	$(CHE_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/route_vt_eco.tcl RUN_LOG_NAME_STEM=$(3)_eco \
+		CHE_VT_INPUT=$(1) CHE_VT_OUTPUT=$(2)
+	$(CHE_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/route_vt_check.tcl RUN_LOG_NAME_STEM=$(3)_check \
+		CHE_CHECK=$(2) CHE_CHECK_SPEF=$(1)
+endef
+
+# Threshold-voltage swaps on the second route
+$(VT_ODB): $(SECOND_ODB) $(CHE_STAMPS)/route_vt.sha
+	$(call che_vt_stage,5_2_route_second,5_2_route_vt,5_2_route_vt)
+
+# Last repair of clock and data slew, setup and hold, and a detailed route from the guides, which
+# only the changed nets' differ from the second route's
+$(FIXED_ODB): $(VT_ODB) $(CHE_STAMPS)/route_fix.sha
+	$(CHE_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=5_2_route_fix
+	$(CHE_ORFS_LATE) NUM_CORES=$(CHE_DRT_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/route_drt.tcl \
+		RUN_LOG_NAME_STEM=5_2_route_fix_drt CHE_DRT_INPUT=5_2_route_fix CHE_DRT_OUTPUT=5_2_route_fixed
+
+# Threshold-voltage swaps again on the repaired route, then fill
+$(ROUTED_ODB): $(FIXED_ODB) $(CHE_STAMPS)/route_vt.sha
+	$(call che_vt_stage,5_2_route_fixed,5_2_route,5_2_route_fixed_vt)
 	$(CHE_ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FINAL_ODB): $(ROUTED_ODB) $(CHE_STAMPS)/final.sha

@@ -8,7 +8,7 @@
 # alone keep their place. The repaired placement is then routed again from the start: the
 # router here can't route a few changed nets around kept wires (global routing from a database
 # gives every net new guides, and the router then fought its own old wires with 1.6 million
-# violations), so every wire goes and flow/route_repair_drt.tcl routes the design anew.
+# violations), so every wire goes and flow/route_drt.tcl routes the design anew.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -17,6 +17,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] route_summary.tcl]
 source [file join [file dirname [info script]] clock_split.tcl]
+source [file join [file dirname [info script]] route_edits.tcl]
 
 # Extraction
 define_process_corner -ext_model_index 0 X
@@ -33,10 +34,7 @@ set_propagated_clock [all_clocks]
 che_stage_summary route_extracted
 
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set masters [che_masters $block]
 
 # Clock nets
 che_split_clock_nets $::env(CHE_ECO_LEAF_SLEW_PS) $::env(CHE_ECO_BRANCH_SLEW_PS)
@@ -45,54 +43,15 @@ che_split_clock_nets $::env(CHE_ECO_LEAF_SLEW_PS) $::env(CHE_ECO_BRANCH_SLEW_PS)
 # routed (the resizer refuses placement estimates beside extracted ones), so the split clocks'
 # sinks look early: setup into them and hold out of them are repaired with room to spare.
 repair_design_helper
-log_cmd repair_timing -setup -setup_margin $::env(CHE_ECO_SETUP_MARGIN) -repair_tns 100 \
-  -max_iterations $::env(CHE_SETUP_REPAIR_ITERATIONS) -verbose
-log_cmd repair_timing -hold -hold_margin $::env(CHE_ECO_HOLD_MARGIN) \
-  -max_iterations $::env(CHE_HOLD_REPAIR_ITERATIONS) -verbose
-
-# Hold in shift, as in flow/shift_hold.tcl but on the extracted parasitics
-unset_path_exceptions -setup -from [get_ports {rst_n presetn}]
-unset_path_exceptions -hold -from [get_ports {rst_n presetn}]
-log_cmd read_sdc $::env(CHE_SHIFT_SDC)
-set_propagated_clock [all_clocks]
-log_cmd repair_timing -hold -hold_margin $::env(CHE_ECO_HOLD_MARGIN) \
-  -max_iterations $::env(CHE_HOLD_REPAIR_ITERATIONS) -verbose
-unset_case_analysis [get_ports {scan_en test_mode}]
-log_cmd read_sdc $::env(CHE_FLOW_SDC)
-set_propagated_clock [all_clocks]
+che_repair_setup_hold $::env(CHE_FLOW_SDC) $::env(CHE_ECO_SETUP_MARGIN) $::env(CHE_ECO_HOLD_MARGIN)
 che_stage_summary route_repaired
 
 # Placement of new and resized cells, the rest locked
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-log_cmd detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]
-      && ![string match TAPCELL* [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus PLACED
-  }
-}
+set changed [che_legalise_changed $block $masters]
 
 # Global routing of the repaired placement, as in the global-route stage
-set wires 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr wires
-  }
-}
-utl::info FLW 990 "route repair: [llength $changed] new or resized cells; wires of $wires nets removed."
+set wires [che_remove_wires $block]
+utl::info FLW 990 "route repair: $changed new or resized cells; wires of $wires nets removed."
 log_cmd global_connect
 source $::env(CHE_FLOW)/route_layers.tcl
 set arguments ""
@@ -107,6 +66,6 @@ check_antennas -report_file $::env(REPORTS_DIR)/grt_repair_antennas.log
 log_cmd estimate_parasitics -global_routing
 che_stage_summary route_repaired_grt
 
-# The router runs in a session of its own (flow/route_repair_drt.tcl): with the parasitics and
+# The router runs in a session of its own (flow/route_drt.tcl): with the parasitics and
 # the timer loaded beside it, the first trial ran out of the machine's 47 GB.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_repaired.odb

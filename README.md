@@ -135,10 +135,15 @@ extracts the routed design, splits clock nets whose sinks see high slew, repairs
 hold on the extracted parasitics and routes the design a second time (`flow/route_repair_post.tcl`,
 settings in `flow/config_repair.mk`), which adds about 2 h to a run from scratch; the router's
 first result stays in `5_2_route_drt.odb`, so the repair can run again alone. The second route is
-kept as `5_2_route_second.odb`; a last stage extracts it and repairs setup, and then hold, by
+kept as `5_2_route_second.odb`; a stage then extracts it and repairs setup, and then hold, by
 threshold-voltage swaps alone, which keep every cell's outline and pin shapes and so every wire
-(extraction in `flow/route_vt_extract.tcl`, swaps in `flow/route_vt_eco.tcl` with `flow/vt_eco.tcl`,
-figures from `flow/route_vt_check.tcl`, settings in `flow/config_vt.mk`). `make route-eco` removes and
+(extraction in `flow/route_extract.tcl`, swaps in `flow/route_vt_eco.tcl` with `flow/vt_eco.tcl`,
+figures from `flow/route_vt_check.tcl`, settings in `flow/config_vt.mk`), into `5_2_route_vt.odb`.
+A last repair (`flow/route_fix.tcl`, settings in `flow/config_fix.mk`) splits the clock nets whose
+sinks still see high slew, repairs slew, setup and hold on that route's parasitics, gives new
+global-route guides to the changed nets alone and routes the design in detail once more from the
+guides (`flow/route_drt.tcl`, about 2 h), into `5_2_route_fixed.odb`; the swaps then run again on
+that route. `make route-eco` removes and
 routes again the nets that the router's last violations name; its first trial ran the router over
 the whole die again and was stopped, so it is not part of the route stage. `make views` writes the hand-off views into
 `build/views/`: GDS, the netlist with and without supply pins, SPEF, abstract LEF, the SDC of each
