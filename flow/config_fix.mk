@@ -1,4 +1,12 @@
-# Last repair on the final route, with the wires of untouched nets kept (flow/route_fix.tcl)
+# Last repair on the swapped route (flow/route_fix.tcl), with a detailed route from its guides
+
+# Off by default. On the route of a4ffed3 it met setup (+0.5 ps after the swaps, against -11.8 ps)
+# and cut the data slew misses from 52 to 17, but the copies that its clock splits hung on the
+# drivers' input nets lengthened those nets, whose parasitics the repair could not see before
+# routing: registers behind them clocked up to 60 ps late, and hold at FF fell to -61.5 ps on 267
+# endpoints (run record *Last repair on the swapped route*). Give CHE_ROUTE_FIX=1 on make's command
+# line, in a build folder of its own (the stamps follow files, not command-line settings), to run it.
+CHE_ROUTE_FIX ?=
 
 # Builder clock nets are split above these slews at the slow corner, in ps. On the second route
 # the clock pins' slew at TT came within 5% of that at SS (107.6 against 111.8 ps at the worst

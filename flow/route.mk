@@ -90,6 +90,7 @@ endef
 $(VT_ODB): $(SECOND_ODB) $(CHE_STAMPS)/route_vt.sha
 	$(call che_vt_stage,5_2_route_second,5_2_route_vt,5_2_route_vt)
 
+ifneq ($(CHE_ROUTE_FIX),)
 # Last repair of clock and data slew, setup and hold, and a detailed route from the guides, which
 # only the changed nets' differ from the second route's
 $(FIXED_ODB): $(VT_ODB) $(CHE_STAMPS)/route_fix.sha
@@ -101,6 +102,12 @@ $(FIXED_ODB): $(VT_ODB) $(CHE_STAMPS)/route_fix.sha
 $(ROUTED_ODB): $(FIXED_ODB) $(CHE_STAMPS)/route_vt.sha
 	$(call che_vt_stage,5_2_route_fixed,5_2_route,5_2_route_fixed_vt)
 	$(CHE_ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
+else
+# The swapped second route, filled
+$(ROUTED_ODB): $(VT_ODB)
+	cp $(VT_ODB) $(CHE_RESULTS)/5_2_route.odb
+	$(CHE_ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
+endif
 
 $(FINAL_ODB): $(ROUTED_ODB) $(CHE_STAMPS)/final.sha
 	$(CHE_ORFS_LATE) do-finish

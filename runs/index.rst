@@ -258,3 +258,23 @@ Synthesis rows are timed with ideal clocks and no wires. Area is standard cells 
      - 0
      - 0 router violations after iteration 7; sign-off drc clean, lvs clean
      - 21,447 (15,316 cells, 6,131 macros)
+   * - `Last repair on the swapped route <2026-12-26-route-fix.rst>`_, first trial routing the changed nets alone, stopped with DRT-1231 (stage estimate before the route)
+     - a4ffed3 (stage of a first form) on the swapped route of 2a9037e
+     - detailed routing, stopped 16 min in
+     - 107,329
+     - +3.1 (estimate, changed nets without parasitics)
+     - 0
+     - +8.2 (FF, estimate)
+     - 0
+     - 2,550 router violations at 70% of iteration 0
+     - not recorded
+   * - `Last repair on the swapped route <2026-12-26-route-fix.rst>`_ (SIGNOFF OPEN; func mode, SS, from sign-off)
+     - a4ffed3 on the swapped route of 2a9037e
+     - GDS; whole sign-off run, own checks, views, power report, read-back
+     - 107,329
+     - +0.5
+     - 0
+     - -61.5 (FF, 267 endpoints, func and shift)
+     - 0
+     - 0 router violations after iteration 5; sign-off drc clean, lvs clean
+     - 21,457 (15,326 cells, 6,131 macros)
