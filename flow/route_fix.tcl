@@ -17,8 +17,9 @@
 # The router can't route only the changed nets around the kept wires: on a trial of this stage it
 # went over the whole die again, with the kept wires as obstacles to its pin access, and stopped
 # 16 minutes in on a scan-enable pin of an untouched register that had no access point left
-# (DRT-1231, at 2,550 violations). From the same guides the router's result differs from the second
-# route's only near the changed nets.
+# (DRT-1231, at 2,550 violations). From the same guides the router came close to the second route
+# in the run of a4ffed3 (930,061 um of wire against 929,724), but its timing moved: setup read
+# -16.0 ps before the swaps where the repair had left +5.1 ps.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_vt.odb 5_1_grt.sdc
 set_dont_use $::env(DONT_USE_CELLS)
