@@ -157,7 +157,12 @@ standard-cell power is 3.48% of full load at TT (11.88% at SS). The clock-skew c
 What follows
 ------------
 
-Setup, clock slew and data slew all gained; hold lost more than they did. A split for this stage
-needs the copy's input wire timed before the route (an estimate of the changed nets beside the
-extracted ones, which the resizer refuses), or a copy driven from near the original buffer, and a
-hold repair after the route would need one more route.
+Setup, clock slew and data slew all gained; hold lost more than they did. After this run the
+stage's own database before the route (``5_2_route_fix.odb``, every net with its guides) was timed
+once more, on the global router's estimate of every net (``estimate_parasitics -global_routing``,
+clock wires at M5's resistance and capacitance, ``func`` constraints) in place of the second
+route's extraction. That estimate shows the late registers: ``u_command.cycle[1]`` clocks at
+679.5 ps, the latest of all (611.7 ps after the route), and hold reads -86.4 ps at FF on 293
+endpoints (-61.5 ps on 267 after the route); its mean arrival, 535.1 ps against 485.7, is
+pessimistic everywhere. A repair timed on that estimate after its splits would therefore have
+seen the misses that the route brought. A hold repair on this route would need one more route.
