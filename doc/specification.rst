@@ -855,20 +855,22 @@ The resizer's own swap move ends in a segmentation fault in the global router's 
 routed database, so the swaps are the stage's own.
 
 A last repair of what swaps can't mend, on the swapped route's own parasitics, is written but off
-by default (``flow/route_fix.tcl``, ``CHE_ROUTE_FIX``, settings in ``flow/config_fix.mk``):
-builder clock nets whose sinks see more than 50 ps of slew at SS (registers; the clock pins' slew
-at TT came within 5% of that at SS on the second route, since the long leaf wires set it) or 120 ps
-(buffers only) are split as after the first route, and slew (10% margin under Liberty's limits),
-setup (5 ps) and hold (8 ps, in both modes) are repaired. Global routing runs in its incremental
-mode, so that only the nets whose pins changed get new guides, and the design is routed in detail
-again from those guides; the swaps then run once more. The router can't route the changed nets
-alone around the kept wires: on a trial it went over the whole die again with the kept wires in
-the way of its pin access, and stopped on a pin of an untouched register left with no access
-point. On the route of a4ffed3 the repair met setup after the swaps and cut the data slew misses,
-but each split hung its copy on the driver's input net far from the driver, and the repair timed
-that net on the old route's parasitics, without the new wire: registers behind three such nets
-clocked up to 60 ps late, and hold at FF failed on 267 endpoints (run record *Last repair on the
-swapped route*). A split for this stage needs the copy's input wire timed before the route.
+by default (``flow/route_fix.tcl``, ``CHE_ROUTE_FIX``, settings in ``flow/config_fix.mk``). It
+repairs slew (10% margin under Liberty's limits), setup (5 ps) and hold (8 ps, in both modes) in
+two rounds. Global routing runs in its incremental mode, so that only the nets whose pins changed
+get new guides. After each round those nets' parasitics are estimated from their guides and take
+the place of their extracted ones, and the next round and the stage's report are timed on that
+mix. The design is then routed in detail again from the guides, and the swaps run once more.
+The router can't route the changed nets alone around the kept wires: on a trial it went over the
+whole die again with the kept wires in the way of its pin access, and stopped on a pin of an
+untouched register left with no access point.
+The first version of the stage (a4ffed3) also split clock nets with high slew, and timed each
+changed net on its old wire. Each split hung its copy on the driver's input net far from the
+driver, registers behind three such nets clocked up to 60 ps late, and hold at FF failed on 267
+endpoints (run record *Last repair on the swapped route*). Timed on the estimates, splits with the
+copy among the far sinks, half way to them or beside the driver left hold at -58, -28 and -15 ps
+before the repair, and after one round of repair still -44 and -28 ps for the last two, so the
+stage splits no clock net (run record *Last repair timed on estimates*).
 
 The tree of release 1.0 (b4cb828) misses this budget. At SS its ``clk`` flops see 405.5 to
 549.7 ps, with a mean of 458.9 ps against about 410 ps. The worst setup paths show where the

@@ -4,9 +4,7 @@
 # a slow edge late. The sinks are parted in two groups by location, and the group farther from
 # the driver gets a copy of the driver, placed among them on the same input net. Both groups stay
 # at the same depth of the tree. Nets with an SRAM clock on them keep the lead set at the tree
-# stage, and only the builder's own buffers (clkbuf_*) are copied. A copy takes the driver's name
-# with the suffix ::che_clock_split_suffix (_split unless set), so that a later stage can split
-# again under names of its own.
+# stage, and only the builder's own buffers (clkbuf_*) are copied.
 
 proc che_location_um {iterm} {
   set box [[$iterm getInst] getBBox]
@@ -70,10 +68,9 @@ proc che_split_clock_net {net} {
   lassign $split groups centres
   set far [expr {[che_distance [lindex $centres 0] $from] > [che_distance [lindex $centres 1] $from] ? 0 : 1}]
   set source [$driver getInst]
-  set suffix [expr {[info exists ::che_clock_split_suffix] ? $::che_clock_split_suffix : "_split"}]
-  set name [$source getName]$suffix
+  set name [$source getName]_split
   set copy [odb::dbInst_create $block [$source getMaster] $name]
-  set output [odb::dbNet_create $block [$net getName]$suffix]
+  set output [odb::dbNet_create $block [$net getName]_split]
   if {$copy eq "NULL" || $output eq "NULL"} {
     utl::error FLW 991 "Clock split of [$net getName] exists already."
   }

@@ -8,16 +8,11 @@
 # line, in a build folder of its own (the stamps follow files, not command-line settings), to run it.
 CHE_ROUTE_FIX ?=
 
-# Builder clock nets are split above these slews at the slow corner, in ps. On the second route
-# the clock pins' slew at TT came within 5% of that at SS (107.6 against 111.8 ps at the worst
-# pin), since the long leaf wires set it, so 50 ps at SS keeps the register pins under the 60 ps
-# of TT. Branch nets (buffers only) are split above 120 ps, where the branch behind the worst
-# setup paths of the second route lay (153 ps).
-export CHE_FIX_LEAF_SLEW_PS = 50
-export CHE_FIX_BRANCH_SLEW_PS = 120
 # Slew and capacitance margin of the slew repair, in per cent of Liberty's limits
 export CHE_FIX_SLEW_MARGIN = 10
 # Setup and hold margins of the repair, in ps. The design is routed again from the same guides,
 # so the wires near the changed nets differ from those that the repair was timed on.
 export CHE_FIX_SETUP_MARGIN = 5
 export CHE_FIX_HOLD_MARGIN = 8
+# Rounds of setup and hold repair, each timed on the estimates of the nets that changed
+export CHE_FIX_ROUNDS = 2

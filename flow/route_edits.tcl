@@ -101,3 +101,97 @@ proc che_remove_wires {block} {
   }
   return $wires
 }
+
+# Scale of a SPEF unit line (*C_UNIT 1 FF, *R_UNIT 1 KOHM) against farad or ohm
+proc che_spef_unit {line} {
+  set fields [split [string trim $line] " "]
+  set scale [dict get {F 1.0 PF 1e-12 FF 1e-15 OHM 1.0 KOHM 1e3} [lindex $fields 2]]
+  return [expr {[lindex $fields 1] * $scale}]
+}
+
+# Writes OUT as BASE with the nets of ESTIMATE (D_NET blocks named in full, as
+# estimate_parasitics writes them) put in place of BASE's own, in BASE's units; NETS are the
+# names of the nets whose pins changed.
+proc che_merge_spef {base estimate nets out} {
+  set file [open $estimate]
+  set blocks [dict create]
+  set units [dict create]
+  set name ""
+  set scale [dict create]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\*(C|R)_UNIT} $line -> kind]} {
+      dict set units $kind [che_spef_unit $line]
+    } elseif {[regexp {^\*D_NET (\S+) (\S+)$} $line -> name cap]} {
+      set lines [list $name $cap]
+    } elseif {$name ne ""} {
+      if {$line eq "*END"} {
+        dict set blocks [string map {\\ {}} $name] $lines
+        set name ""
+      } else {
+        lappend lines $line
+      }
+    }
+  }
+  close $file
+  # A resized or threshold-swapped driver, or swapped pins, change a net's pins without moving
+  # them, and the global router routes no such net again. Its extracted wire stays.
+  set kept [lmap net $nets {expr {[dict exists $blocks $net] ? [continue] : $net}}]
+  if {[llength $kept] == [llength $nets] && [llength $nets]} {
+    utl::error FLW 972 "No estimate of any of [llength $nets] nets in $estimate."
+  }
+  if {[llength $kept]} {
+    utl::warn FLW 975 "[llength $kept] of [llength $nets] nets without a new route keep their extracted wire: [lrange $kept 0 9]"
+  }
+
+  set input [open $base]
+  set output [open $out w]
+  set replaced 0
+  set skip 0
+  while {[gets $input line] >= 0} {
+    if {[string index $line 0] ne "*"} {
+      if {!$skip} {
+        puts $output $line
+      }
+      continue
+    }
+    if {[regexp {^\*(C|R)_UNIT} $line -> kind]} {
+      dict set scale [expr {$kind eq "C" ? "*CAP" : "*RES"}] \
+        [expr {[dict get $units $kind] / [che_spef_unit $line]}]
+    } elseif {[regexp {^\*(\d+) (\S+)$} $line -> index mapped]} {
+      set mapped [string map {\\ {}} $mapped]
+      if {[dict exists $blocks $mapped]} {
+        set index_of(*$index) $mapped
+      }
+    } elseif {[regexp {^\*D_NET (\S+) } $line -> reference]} {
+      set net [expr {[info exists index_of($reference)] ? $index_of($reference) : [string map {\\ {}} $reference]}]
+      if {[dict exists $blocks $net]} {
+        set skip 1
+        incr replaced
+      }
+    }
+    if {!$skip} {
+      puts $output $line
+    } elseif {$line eq "*END"} {
+      set skip 0
+    }
+  }
+  close $input
+
+  dict for {net block} $blocks {
+    set section ""
+    puts $output "*D_NET [lindex $block 0] [expr {[lindex $block 1] * [dict get $scale *CAP]}]"
+    foreach line [lrange $block 2 end] {
+      if {$line in {*CONN *CAP *RES}} {
+        set section $line
+      } elseif {$section in {*CAP *RES} && [string trim $line] ne ""} {
+        set fields [split $line " "]
+        lset fields end [expr {[lindex $fields end] * [dict get $scale $section]}]
+        set line [join $fields " "]
+      }
+      puts $output $line
+    }
+    puts $output "*END\n"
+  }
+  close $output
+  utl::info FLW 973 "[dict size $blocks] nets estimated, $replaced of them replaced in [file tail $base]."
+}
