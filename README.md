@@ -202,11 +202,15 @@ synthesis that keeps the hierarchy.
   Mutants 21 and 24 (root gates held open) are caught by the core reset from idle in the resets
   run, and 26 (the rounder's overflow at 32 to 64 times full scale) by segment 07 of the tracker
   case, which writes an indefinite P over APB; pilots alone never drive W' that far.
-- The rtl check reports thousands of registers that it cannot match or that differ, on the
-  synthesized netlist already, while the bench passes on both netlists and a lockstep simulation of
-  RTL and synthesized netlist agreed at every output for 3,000 random cycles. Its list holds 347
-  registers with no partner although many have the same name on both sides (the kept per-digit
-  copies of `op_interp` in each lane among them); the cause is not found.
+- The rtl check fails on thousands of registers (6,445 of 14,772 on 2a9037e), on the synthesized
+  netlist already, and we take it for a fault of the sign-off command (the `tool:` row in
+  `signoff/pending`). A 36-line module, a three-word unpacked array used as a shift register beside
+  an 8x8 multiplier, fails it after the flow's Yosys steps, while Yosys's k-induction proves that
+  netlist equal to the RTL; without the multiplier, or with the array packed, it passes. The core
+  has the same pattern and still fails on 4,583 registers with those arrays packed, so part of the
+  count is not explained. No own equivalence check of the whole netlist stands in. What stands in
+  is the testbench, which passes on the synthesized and the routed netlist from random start
+  states (sign-off's gatesim).
 - The tracker model keeps a small part of the serving channel in the basis at 40 dB SNR with a
   300 ns delay spread (the reference model's studies in the model document).
 - The specification requires `rst_n` to be asserted no later than `presetn` at power-up. With
