@@ -854,8 +854,8 @@ GDS writer then dropped.
 The resizer's own swap move ends in a segmentation fault in the global router's callback on the
 routed database, so the swaps are the stage's own.
 
-A last repair of what swaps can't mend, on the swapped route's own parasitics, is written but off
-by default (``flow/route_fix.tcl``, ``CHE_ROUTE_FIX``, settings in ``flow/config_fix.mk``). It
+A last repair of what swaps can't mend follows, on the swapped route's own parasitics
+(``flow/route_fix.tcl``, settings in ``flow/config_fix.mk``; ``CHE_ROUTE_FIX=`` leaves it out). It
 repairs slew (10% margin under Liberty's limits), setup (5 ps) and hold (8 ps, in both modes) in
 two rounds. Global routing runs in its incremental mode, so that only the nets whose pins changed
 get new guides. After each round those nets' parasitics are estimated from their guides and take
@@ -870,7 +870,9 @@ driver, registers behind three such nets clocked up to 60 ps late, and hold at F
 endpoints (run record *Last repair on the swapped route*). Timed on the estimates, splits with the
 copy among the far sinks, half way to them or beside the driver left hold at -58, -28 and -15 ps
 before the repair, and after one round of repair still -44 and -28 ps for the last two, so the
-stage splits no clock net (run record *Last repair timed on estimates*).
+stage splits no clock net (run record *Last repair timed on estimates*). On the route of 2a9037e
+it met hold at every corner and cut the data slew misses from 52 to 13, and setup came to -9.3 ps
+against -11.8 ps.
 
 The tree of release 1.0 (b4cb828) misses this budget. At SS its ``clk`` flops see 405.5 to
 549.7 ps, with a mean of 458.9 ps against about 410 ps. The worst setup paths show where the

@@ -1,12 +1,11 @@
 # Last repair on the swapped route (flow/route_fix.tcl), with a detailed route from its guides
 
-# Off by default. On the route of a4ffed3 it met setup (+0.5 ps after the swaps, against -11.8 ps)
-# and cut the data slew misses from 52 to 17, but the copies that its clock splits hung on the
-# drivers' input nets lengthened those nets, whose parasitics the repair could not see before
-# routing: registers behind them clocked up to 60 ps late, and hold at FF fell to -61.5 ps on 267
-# endpoints (run record *Last repair on the swapped route*). Give CHE_ROUTE_FIX=1 on make's command
-# line, in a build folder of its own (the stamps follow files, not command-line settings), to run it.
-CHE_ROUTE_FIX ?=
+# On by default. On the route of 2a9037e it left hold met at every corner (+8.0 ps at FF, against
+# -2.8 ps), data slew misses at 13 against 52 and setup at -9.3 ps against -11.8 ps (run record
+# *Last repair timed on estimates*), for about 2 h 40 min more in a run from scratch. Give
+# CHE_ROUTE_FIX= on make's command line, in a build folder of its own (the stamps follow files,
+# not command-line settings), to end on the swapped second route instead.
+CHE_ROUTE_FIX ?= 1
 
 # Slew and capacitance margin of the slew repair, in per cent of Liberty's limits
 export CHE_FIX_SLEW_MARGIN = 10

@@ -278,3 +278,33 @@ Synthesis rows are timed with ideal clocks and no wires. Area is standard cells 
      - 0
      - 0 router violations after iteration 5; sign-off drc clean, lvs clean
      - 21,457 (15,326 cells, 6,131 macros)
+   * - `Last repair timed on estimates <2026-12-27-route-fix-estimates.rst>`_, split trials (copy among the far sinks, half way, beside the driver; merged estimates, before repair)
+     - febf74c (trial folders) on the swapped route of 2a9037e
+     - last repair, first round at most
+     - 107,266
+     - -32.4, -28.5, -14.3
+     - -0.85, -0.56, -0.06
+     - -58.0, -28.4, -15.1
+     - not run
+     - not run
+     - not recorded
+   * - `Last repair timed on estimates <2026-12-27-route-fix-estimates.rst>`_ (SIGNOFF OPEN; func mode, SS, from sign-off)
+     - febf74c on the swapped route of 2a9037e
+     - GDS; whole sign-off run, own checks, views, power report, read-back
+     - 107,320
+     - -9.3
+     - -0.11
+     - +8.0 (FF, met in every mode and corner)
+     - 0
+     - 0 router violations after the route from the guides; sign-off drc clean, lvs clean
+     - 21,453 (15,323 cells, 6,131 macros)
+   * - `The rtl check on small cases <2026-12-27-rtl-check.rst>`_
+     - RTL of febf74c (cases outside the repository)
+     - rtl check on the core and on small modules
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
