@@ -85,6 +85,10 @@ reset asserted in the first cycle): the induction step holds at length 3.
      - 4,583 of 9,671
      - 129
      - 190 / 118
+   * - ``read_slang --no-implicit-memories`` and ``synth -nordff``
+     - 4,528 of 8,675
+     - 138
+     - 1,968 / 1,083
 
 Conclusion
 ----------
@@ -92,8 +96,10 @@ Conclusion
 The check reports differences in a design that a proof shows equal, so the rtl row of
 ``signoff/pending`` is now a ``tool:`` row with this case. The construct explains only part of
 the core's count: with the pipes packed 4,583 registers still differ, and the rest was not traced.
-A run with ``--no-implicit-memories`` and ``-nordff`` on the core did not finish: it was stopped
-twice to keep memory for a detailed route. The RTL and the flow's synthesis stay as they are; the
+Read with ``--no-implicit-memories`` (the setting under which the small case passes) and
+synthesized with ``-nordff``, the core still fails on 4,528 of 8,675 registers and 138 macro
+inputs (694 s), and the check then finds no partner for 1,968 registers of the RTL, among them the
+pipes' words, and for 1,083 of the netlist, so that setting is no cure for the core either. The RTL and the flow's synthesis stay as they are; the
 packed declaration changes names but is not a fix.
 
 Run again
@@ -101,4 +107,5 @@ Run again
 
 With the same version of the sign-off command (1.6d), ``signoff run --only rtl`` on the 36-line
 case failed again the same way: 4 of 20 outputs and 1 of 34 registers differ, and the RTL's
-``kind_pipe[1]`` has no partner. The row stays.
+``kind_pipe[1]`` has no partner. The row stays. A third run of the case, later on the same day and
+still with 1.6d, failed the same way again (20 s).
