@@ -165,13 +165,15 @@ views_check = python3 scripts/views_check.py --libs $(call check_libs,SS) --thre
 views-check: $(CHE_VIEW_FILES)
 	$(views_check) --views $(CHE_VIEWS) --report $(VIEWS_CHECK)/views_check.txt
 
-# The check on views with one LEF pin renamed and a constraint on a port that doesn't exist,
-# where it must fail
+# The check on views with one LEF pin renamed, a constraint on a port that doesn't exist and the
+# slow model in the fast one's place (as a session with both corners loaded would write it), where
+# it must fail
 VIEWS_BROKEN = $(VIEWS_CHECK)/broken
 views-check-selftest: $(CHE_VIEW_FILES)
 	rm -rf $(VIEWS_BROKEN) && mkdir -p $(VIEWS_BROKEN)
 	ln -s $(CHE_VIEWS)/che.gds $(CHE_VIEWS)/che.v $(CHE_VIEWS)/che_pg.v $(CHE_VIEWS)/che.spef $(CHE_VIEWS)/che_shift.sdc \
-		$(CHE_VIEWS)/che_slow.lib $(CHE_VIEWS)/che_fast.lib $(CHE_VIEWS)/power $(VIEWS_BROKEN)
+		$(CHE_VIEWS)/che_slow.lib $(CHE_VIEWS)/power $(VIEWS_BROKEN)
+	ln -s $(CHE_VIEWS)/che_slow.lib $(VIEWS_BROKEN)/che_fast.lib
 	sed 's/\<est_valid\>/est_valid_renamed/' $(CHE_VIEWS)/che.lef > $(VIEWS_BROKEN)/che.lef
 	sed 's/{pilot_valid}/{pilot_valid_missing}/' $(CHE_VIEWS)/che_func.sdc > $(VIEWS_BROKEN)/che_func.sdc
 	! grep -q est_valid_renamed $(CHE_VIEWS)/che.lef && grep -q est_valid_renamed $(VIEWS_BROKEN)/che.lef
@@ -180,4 +182,5 @@ views-check-selftest: $(CHE_VIEW_FILES)
 		> $(VIEWS_BROKEN)/views_check.log 2>&1; then echo "views_check: passed broken views"; exit 1; fi
 	grep -q 'est_valid_renamed' $(VIEWS_BROKEN)/views_check.txt
 	grep -q "pilot_valid_missing' not found" $(VIEWS_BROKEN)/views_check.txt
+	grep -q 'fast clock-to-output below slow on 0 of' $(VIEWS_BROKEN)/views_check.txt
 	grep '^FAIL views_check' $(VIEWS_BROKEN)/views_check.txt

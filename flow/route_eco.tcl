@@ -83,7 +83,7 @@ proc che_route_eco {} {
     detailed_route {*}$::all_args
   }
   lassign [che_eco_violation_nets [che_eco_report]] count nets
-  utl::info FLW 962 "route eco after $rounds rounds: $count violations left for sign-off's drc check."
+  utl::info FLW 1020 "route eco after $rounds rounds: $count violations left for sign-off's drc check."
 }
 
 che_route_eco

@@ -53,13 +53,13 @@ switch $::env(CHE_VIEW) {
     close $file
     if {![regsub {(\n\s*nom_voltage\s*:\s*([0-9.]+);)} $text \
           "\\1\n  voltage_map (VDD, \\2);\n  voltage_map (VSS, 0.0);" text]} {
-      utl::error FLW 961 "No nominal voltage in $output."
+      utl::error FLW 1013 "No nominal voltage in $output."
     }
     foreach {name type} {VDD primary_power VSS primary_ground} {
       set pattern "pin\\(\"$name\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}"
       set replacement "pg_pin(\"$name\") {\n      voltage_name : $name;\n      pg_type : $type;\n    }"
       if {[regsub -all $pattern $text $replacement text] != 1} {
-        utl::error FLW 962 "Supply pin $name is not one plain input of $output."
+        utl::error FLW 1014 "Supply pin $name is not one plain input of $output."
       }
     }
     set file [open $output w]
@@ -68,6 +68,6 @@ switch $::env(CHE_VIEW) {
   }
 
   default {
-    utl::error FLW 960 "Unknown view $::env(CHE_VIEW)."
+    utl::error FLW 1012 "Unknown view $::env(CHE_VIEW)."
   }
 }

@@ -49,11 +49,11 @@ set offsets {}
 foreach name $rails {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    utl::error FLW 960 "No supply net $name."
+    utl::error FLW 1015 "No supply net $name."
   }
   set boxes [che_m9_boxes $net]
   if {![llength $boxes]} {
-    utl::error FLW 961 "Supply net $name has no M9 straps."
+    utl::error FLW 1016 "Supply net $name has no M9 straps."
   }
   # the grid's offset from the core's corner: the middle of the rail's group of straps
   set low 1e9
@@ -97,15 +97,15 @@ foreach name $rails {
         }
       }
       if {!$found} {
-        utl::error FLW 962 [format "The %s bump at (%.2f, %.2f) covers none of its straps." $name $bx $by]
+        utl::error FLW 1017 [format "The %s bump at (%.2f, %.2f) covers none of its straps." $name $bx $by]
       }
       incr bumps
     }
   }
   if {!$bumps} {
-    utl::error FLW 963 "No $name bump lies on the die."
+    utl::error FLW 1018 "No $name bump lies on the die."
   }
-  utl::info FLW 964 [format "%s: %d bumps from %.2f um, %d feed points." $name $bumps $offset [llength $points]]
+  utl::info FLW 1019 [format "%s: %d bumps from %.2f um, %d feed points." $name $bumps $offset [llength $points]]
   lappend lines "sources.$name = \[\n  [join $points ",\n  "],\n\]"
 }
 if {abs(abs([lindex $offsets 0] - [lindex $offsets 1]) - $pitch / 2) > 0.01} {

@@ -159,7 +159,7 @@ the whole die again and was stopped, so it is not part of the route stage. `make
 mode and a Liberty model for the slow and the fast corner. `make power` writes the power report
 at idle and at full load, at TT and SS, into `build/views/power/`. `make views-check` reads the
 views back as integration would, and `make views-check-selftest` shows it failing on a broken
-LEF pin and a constraint on a missing port. `make signoff` runs the views, the power report and
+LEF pin, a constraint on a missing port and a fast model no faster than the slow one. `make signoff` runs the views, the power report and
 the read-back after the sign-off run and the own checks. `make unit-cells` prints the cells of each unit from a
 synthesis that keeps the hierarchy.
 
