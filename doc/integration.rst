@@ -567,3 +567,10 @@ clock skew with the SRAM leads, idle power) and the views read-back passed.
 
 The timing models of release 1.0 therefore describe a block that does not yet close 983.04 MHz
 at SS.
+
+The latest whole run after the release, on 29e4dd3 (runs: Last repair with clock and far-load
+edits), ended SIGNOFF OPEN: 26 checks passed and only rtl is open. Setup is met by 3.9 ps at SS,
+hold by 6.1 ps at FF, no clock pin is over 60 ps at TT and no data pin over the Liberty's slew
+limit, and the own checks and the views read-back passed. Its views are written by ``make views``
+from the committed files; they are not a release, and the rtl check keeps the block from being
+signed off.

@@ -152,12 +152,32 @@ agrees). ``runs/signoff.csv`` holds this run's figures.
 
 .. image:: 2026-12-27-route-fix-edits.png
 
+Sign-off again
+--------------
+
+After the rows were removed, ``signoff run --only slack,clocks,electrical`` on the same results
+passed all three (36, 16 and 13 items). Then ``make signoff SIGNOFF_FLAGS=--record
+CHE_ROUTE_FIX=1`` ran once more in the same folder, with ``signoff/pending`` holding only the rtl
+row. No stage was rebuilt (a guard would have stopped any flow step), and the whole target took
+48 min 28 s, 31 min of it in ``signoff run``. The command's own summary::
+
+    PASS  routing      6 of 6 items passed, 1735 s
+    OPEN  rtl          4 of 6 items passed, 1803 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN che (not signed off): 26 passed; open: rtl; not applicable: lock, frozen,
+      antenna, rebuilt, levels, faults, record
+
+The 23 figures it wrote equal those of the first run in ``runs/signoff.csv``. The own checks
+passed with the same figures as above (scan shift, SLVT 10.73%, utilization 51.41%, clock skew
+at three corners, idle power 3.38%), and the views were written and read back again (every view
+agrees). The lock check is not applicable in the run's folder, which has no lock to compare;
+``signoff lock`` passes in the repository.
+
 What was not run
 ----------------
 
-- After the rows were removed, ``signoff run --only slack,clocks,electrical`` on the same
-  results passed all three (36, 16 and 13 items). The whole run has not been repeated with the
-  rows removed, so its verdict is not on record.
+- The rtl check stays open on its ``tool:`` row, so the block is not signed off.
 - No run from scratch has used the stage in this form; like the run before it, this one started
   from the swapped second route of 2a9037e.
 - CI with the parallel test command of 12ded11 took 53 min 11 s on a5bc93b, beside this run's

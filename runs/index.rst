@@ -328,3 +328,13 @@ Synthesis rows are timed with ideal clocks and no wires. Area is standard cells 
      - 0
      - 0 router violations after the route from the guides; sign-off drc clean, lvs clean
      - 21,453 (15,323 cells, 6,131 macros)
+   * - `Last repair with clock and far-load edits <2026-12-27-route-fix-edits.rst>`_, sign-off again with the pending list of rtl alone (SIGNOFF OPEN, open: rtl)
+     - 29e4dd3 on the swapped route of 2a9037e; pending list of a30ed9b
+     - whole sign-off run, own checks, views, power report, read-back; no stage rebuilt
+     - 107,324
+     - +3.9
+     - 0
+     - +6.1 (FF, met in every mode and corner)
+     - 0
+     - 0 router violations; sign-off drc clean, lvs clean
+     - 21,453 (15,323 cells, 6,131 macros)

@@ -23,10 +23,12 @@ paths' launch, moves leaf clock buffers among their registers, buffers the far l
 still over the slew limit, times each round on estimates of the changed nets, and routes the
 design again from its guides. It ran after the swaps of the run of 2a9037e (runs: Second route
 and threshold swaps), in a clone that kept that run's results up to its swapped second route,
-and `make signoff SIGNOFF_FLAGS=--record CHE_ROUTE_FIX=1` ran there. Sign-off gave SIGNOFF FAIL:
+and `make signoff SIGNOFF_FLAGS=--record CHE_ROUTE_FIX=1` ran there. Sign-off first gave SIGNOFF FAIL:
 23 checks passed, and slack, clocks and electrical failed only on their pending rows, which had
-nothing left under them and are now gone; `signoff run --only slack,clocks,electrical` on the
-same results then passed all three. Setup is met (+3.9 ps at SS), hold is met at every
+nothing left under them and are now gone. With `signoff/pending` as it is now, `make signoff` ran
+again on the same results (48 min 28 s, no stage rebuilt) and the whole run gave **SIGNOFF OPEN**:
+26 checks passed and only rtl is open; the own checks, the views and their read-back passed again.
+Setup is met (+3.9 ps at SS), hold is met at every
 corner (+6.1 ps at FF), no clock pin is over 60 ps at TT (worst 50.6 ps) and no data pin over
 Liberty's slew limit (worst 299.9 ps). Only the rtl check stays open, on its `tool:` row. The
 lock check had nothing to compare in the clone's folder; `signoff lock` passes in the repository.
@@ -65,7 +67,7 @@ The table gives each target against the release and the two last runs.
 | scan shift through every chain | pass | 16 chains, 14,875 flops, lengths 650 to 949 | 16 chains, 14,875 flops, lengths 650 to 949 | 16 chains, 14,875 flops, lengths 650 to 949 | own scan_shift |
 | four-state reset check | no unknown control output | pass | pass | pass | make xcheck |
 | hand-off views read back | pass | pass (LEF and GDS, netlist with SPEF and both modes' SDC in OpenSTA, both Liberty models, power report) | pass (the same read-back) | pass (the same read-back) | make views-check |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (open: rtl, slack, clocks, electrical) | SIGNOFF OPEN (open: rtl, slack, clocks, electrical; lock not applicable in the run's folder) | SIGNOFF FAIL (slack, clocks, electrical failed only on their rows, now removed; open: rtl; lock not applicable in the run's folder) | signoff |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (open: rtl, slack, clocks, electrical) | SIGNOFF OPEN (open: rtl, slack, clocks, electrical; lock not applicable in the run's folder) | SIGNOFF OPEN (26 passed; open: rtl; lock not applicable in the run's folder); the first run, before three stale rows were removed, gave SIGNOFF FAIL on them | signoff |
 
 Closed: the specification with its corrected size, the bit-exact reference model, the RTL at full
 size, the testbench with its figures within the goals, mutants and coverage (in CI), constraints by
@@ -76,8 +78,8 @@ clock leads, the idle power ratio, the whole sign-off run on the routed design, 
 views with the power report and their read-back.
 
 Open: the rtl check, which we take for a fault of the sign-off command (a `tool:` row). No run
-from scratch has used the last repair in its present form, and the whole sign-off run has not been
-repeated without the rows of slack, clocks and electrical (their own run passed). The design is flat, so no script joins timing across a hierarchy. The
+from scratch has used the last repair in its present form: the run of 29e4dd3 started from the
+swapped second route of 2a9037e, whose stage stamps were renewed by hand. The design is flat, so no script joins timing across a hierarchy. The
 constraints set no limit on clock-path slew, so no own clock-slew check is needed; the kit's
 clock-pin slew falls to the sign-off command's clocks check, and Liberty's limits to its
 electrical check.
