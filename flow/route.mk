@@ -10,6 +10,8 @@ GRT_ODB = $(CHE_RESULTS)/5_1_grt.odb
 DRT_ODB = $(CHE_RESULTS)/5_2_route_drt.odb
 SECOND_ODB = $(CHE_RESULTS)/5_2_route_second.odb
 VT_ODB = $(CHE_RESULTS)/5_2_route_vt.odb
+REPAIRED_ODB = $(CHE_RESULTS)/5_2_route_repaired.odb
+FIX_ODB = $(CHE_RESULTS)/5_2_route_fix.odb
 FIXED_ODB = $(CHE_RESULTS)/5_2_route_fixed.odb
 ROUTED_ODB = $(CHE_RESULTS)/5_route.odb
 FINAL_ODB = $(CHE_RESULTS)/6_final.odb
@@ -72,8 +74,12 @@ $(DRT_ODB): $(GRT_ODB) $(CHE_STAMPS)/route.sha
 	$(CHE_ORFS_LATE) NUM_CORES=$(CHE_DRT_THREADS) do-5_2_route
 	cp $(CHE_RESULTS)/5_2_route.odb $@
 
-$(SECOND_ODB): $(DRT_ODB) $(CHE_STAMPS)/route_repair.sha
+# Each repair and the route after it are targets of their own, so that a stopped route starts
+# again from the repaired database.
+$(REPAIRED_ODB): $(DRT_ODB) $(CHE_STAMPS)/route_repair.sha
 	$(CHE_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/route_repair_post.tcl RUN_LOG_NAME_STEM=5_2_route_repair
+
+$(SECOND_ODB): $(REPAIRED_ODB)
 	$(CHE_ORFS_LATE) NUM_CORES=$(CHE_DRT_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/route_drt.tcl \
 		RUN_LOG_NAME_STEM=5_2_route_repair_drt CHE_DRT_INPUT=5_2_route_repaired CHE_DRT_OUTPUT=5_2_route_second
 
@@ -94,8 +100,10 @@ $(VT_ODB): $(SECOND_ODB) $(CHE_STAMPS)/route_vt.sha
 ifneq ($(CHE_ROUTE_FIX),)
 # Last repair of clock and data slew, setup and hold, and a detailed route from the guides, which
 # only the changed nets' differ from the second route's
-$(FIXED_ODB): $(VT_ODB) $(CHE_STAMPS)/route_fix.sha
+$(FIX_ODB): $(VT_ODB) $(CHE_STAMPS)/route_fix.sha
 	$(CHE_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=5_2_route_fix
+
+$(FIXED_ODB): $(FIX_ODB)
 	$(CHE_ORFS_LATE) NUM_CORES=$(CHE_DRT_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/route_drt.tcl \
 		RUN_LOG_NAME_STEM=5_2_route_fix_drt CHE_DRT_INPUT=5_2_route_fix CHE_DRT_OUTPUT=5_2_route_fixed
 
