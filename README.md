@@ -143,7 +143,9 @@ after iteration 4, so the machine wants about 45 GB free for it. After the route
 extracts the routed design, splits clock nets whose sinks see high slew, repairs slew, setup and
 hold on the extracted parasitics and routes the design a second time (`flow/route_repair_post.tcl`,
 settings in `flow/config_repair.mk`), which adds about 2 h to a run from scratch; the router's
-first result stays in `5_2_route_drt.odb`, so the repair can run again alone. The second route is
+first result stays in `5_2_route_drt.odb`, so the repair can run again alone, and the repaired
+design in `5_2_route_repaired.odb`, so a stopped second route starts again from it (the last repair
+keeps `5_2_route_fix.odb` the same way). The second route is
 kept as `5_2_route_second.odb`; a stage then extracts it and repairs setup, and then hold, by
 threshold-voltage swaps alone, which keep every cell's outline and pin shapes and so every wire
 (extraction in `flow/route_extract.tcl`, swaps in `flow/route_vt_eco.tcl` with `flow/vt_eco.tcl`,
