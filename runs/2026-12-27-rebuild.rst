@@ -54,6 +54,12 @@ Stages
      - the same, 111,598 instances; on the extracted first route setup read -101.9 ps at SS
        and hold -3.4 ps at FF, the worst slacks of the release run's sign-off on that route
 
+   * - second detailed route
+     - 20:41
+     - 1 h 37 min 57 s, peak 39.8 GB
+     - 36,741, 5,717, 3,904, 128, 4, 1, 1 and 0 violations, 929,724 um of wire and 1,216,307
+       vias, every layer's length as in the second route of 2a9037e
+
 The route repair's first lines on the extracted first route::
 
     [INFO FLW-0951] route_extracted: slow setup worst    -101.9 ps  TNS      -9153.4 ps
@@ -63,12 +69,12 @@ The route repair's first lines on the extracted first route::
 
 So at a fixed thread count the flow repeats exactly, and the stamps renewed by hand for the run of
 29e4dd3 (``flow/route_summary.tcl`` and ``flow/cts_finish.tcl``, which had only moved a procedure
-between them) changed nothing up to the route repair.
+between them) changed nothing up to the second route.
 
 What was not run
 ----------------
 
-The second detailed route started at 19:01. The stages after it (the threshold swaps, the last
-repair with its route from the guides, the swaps again, the final stages, sign-off, the own
-checks and the views) were not reached in this session. The first detailed route took 1 h 34 min
+The stages after the second route (the threshold swaps, the last repair with its route from the
+guides, the swaps again, the final stages, sign-off, the own checks and the views) were not
+reached in this session. The swaps had started when this record was written. The first detailed route took 1 h 34 min
 here against 1 h 51 min in the release run, with the same result.
