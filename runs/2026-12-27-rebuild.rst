@@ -60,6 +60,12 @@ Stages
      - 36,741, 5,717, 3,904, 128, 4, 1, 1 and 0 violations, 929,724 um of wire and 1,216,307
        vias, every layer's length as in the second route of 2a9037e
 
+   * - threshold swaps on the second route
+     - 20:48
+     - 6 min with their check
+     - the same instances and masters; func setup -11.8 ps at SS and hold -2.8 ps at FF on the
+       second route's extraction, as in the run of 2a9037e
+
 The route repair's first lines on the extracted first route::
 
     [INFO FLW-0951] route_extracted: slow setup worst    -101.9 ps  TNS      -9153.4 ps
@@ -69,12 +75,12 @@ The route repair's first lines on the extracted first route::
 
 So at a fixed thread count the flow repeats exactly, and the stamps renewed by hand for the run of
 29e4dd3 (``flow/route_summary.tcl`` and ``flow/cts_finish.tcl``, which had only moved a procedure
-between them) changed nothing up to the second route.
+between them) changed nothing up to the swapped second route.
 
 What was not run
 ----------------
 
-The stages after the second route (the threshold swaps, the last repair with its route from the
-guides, the swaps again, the final stages, sign-off, the own checks and the views) were not
-reached in this session. The swaps had started when this record was written. The first detailed route took 1 h 34 min
+The stages after the swaps (the last repair with its route from the guides, the swaps again, the
+final stages, sign-off, the own checks and the views) were not reached in this session. The last
+repair had started when this record was written. The first detailed route took 1 h 34 min
 here against 1 h 51 min in the release run, with the same result.

@@ -340,7 +340,7 @@ Synthesis rows are timed with ideal clocks and no wires. Area is standard cells 
      - 21,453 (15,323 cells, 6,131 macros)
    * - `Rebuild from a clean clone <2026-12-27-rebuild.rst>`_ (flow's own figures on the extracted first route, at the route repair's start)
      - c3a332d, pulled to ca872d3 during the first route
-     - second route; placement, tree, global route, first route, repair and second route equal to those of the earlier runs
+     - swapped second route; placement, tree, global route, first route, repair, second route and swaps equal to those of the earlier runs
      - 106,966
      - -101.9
      - -9.153

@@ -80,7 +80,7 @@ views with the power report and their read-back.
 Open: the rtl check, which we take for a fault of the sign-off command (a `tool:` row). No run
 from scratch has used the last repair in its present form: the run of 29e4dd3 started from the
 swapped second route of 2a9037e, whose stage stamps were renewed by hand. A rebuild from a clean
-clone gave the same databases as those runs at every stage up to the second route (runs: Rebuild
+clone gave the same databases as those runs at every stage up to the swapped second route (runs: Rebuild
 from a clean clone), but it has not yet reached the last repair or sign-off. The design is flat, so no script joins timing across a hierarchy. The
 constraints set no limit on clock-path slew, so no own clock-slew check is needed; the kit's
 clock-pin slew falls to the sign-off command's clocks check, and Liberty's limits to its
