@@ -573,4 +573,5 @@ edits), ended SIGNOFF OPEN: 26 checks passed and only rtl is open. Setup is met 
 hold by 6.1 ps at FF, no clock pin is over 60 ps at TT and no data pin over the Liberty's slew
 limit, and the own checks and the views read-back passed. Its views are written by ``make views``
 from the committed files; they are not a release, and the rtl check keeps the block from being
-signed off.
+signed off. A rebuild of every stage from a clean clone gave the same final database and the same
+sign-off figures (runs: Rebuild from a clean clone).

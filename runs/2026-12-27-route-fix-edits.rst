@@ -179,7 +179,8 @@ What was not run
 
 - The rtl check stays open on its ``tool:`` row, so the block is not signed off.
 - No run from scratch has used the stage in this form; like the run before it, this one started
-  from the swapped second route of 2a9037e.
+  from the swapped second route of 2a9037e. A later rebuild from a clean clone ran it in this form and gave the same
+  final database and sign-off figures (runs: Rebuild from a clean clone).
 - CI with the parallel test command of 12ded11 took 53 min 11 s on a5bc93b, beside this run's
   swaps and sign-off, and 48 min 3 s on 66b98bd, beside the views for its first 18 minutes. The
   flow through placement takes nearly all of it, so the 20-minute aim is not met.

@@ -308,6 +308,16 @@ Synthesis rows are timed with ideal clocks and no wires. Area is standard cells 
      - not run
      - not run
      - not run
+   * - `The rtl check on small cases <2026-12-27-rtl-check.rst>`_, moved registers listed under ``[[retimed]]`` (cuts of the core pass; the core and ``che`` still fail)
+     - RTL of febf74c; routed netlist of 29e4dd3 (configurations outside the repository)
+     - rtl check on small cases, cuts of the core, the core and ``che``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - `Last repair with clock and far-load edits <2026-12-27-route-fix-edits.rst>`_, trials of the stage (far-load buffers; with launch repeaters; with leaf moves too; merged estimates after the last round)
      - 29e4dd3 but for message names (trial folders) on the swapped route of 2a9037e
      - last repair, three rounds
@@ -348,3 +358,13 @@ Synthesis rows are timed with ideal clocks and no wires. Area is standard cells 
      - 0
      - 0 router violations after the first route
      - not recorded
+   * - `Rebuild from a clean clone <2026-12-27-rebuild.rst>`_, to the end (SIGNOFF OPEN, open: rtl; func mode, SS, from sign-off)
+     - c3a332d, pulled to ca872d3 and a7cbcdf (records only)
+     - GDS; whole sign-off run with ``--record``, own checks, views; final database equal to that of 29e4dd3
+     - 107,324
+     - +3.9
+     - 0
+     - +6.1 (FF, met in every mode and corner)
+     - 0
+     - 0 router violations after the route from the guides; sign-off drc clean, lvs clean
+     - 21,453 (15,323 cells, 6,131 macros)

@@ -32,9 +32,12 @@ Setup is met (+3.9 ps at SS), hold is met at every
 corner (+6.1 ps at FF), no clock pin is over 60 ps at TT (worst 50.6 ps) and no data pin over
 Liberty's slew limit (worst 299.9 ps). Only the rtl check stays open, on its `tool:` row. The
 lock check had nothing to compare in the clone's folder; `signoff lock` passes in the repository.
+A rebuild of every stage from a clean clone with an empty `build/` then repeated this run exactly
+(runs: Rebuild from a clean clone): the same final database, SIGNOFF OPEN with 26 checks passed
+and only rtl open, and the same sign-off figures but the simulator's wall time.
 The table gives each target against the release and the two last runs.
 
-| target | specification | release 1.0 (b4cb828) | last repair timed on estimates (febf74c) | last repair with clock and far-load edits (29e4dd3; default flow) | check |
+| target | specification | release 1.0 (b4cb828) | last repair timed on estimates (febf74c) | last repair with clock and far-load edits (29e4dd3; default flow; equal in the rebuild from a clean clone) | check |
 | --- | --- | --- | --- | --- | --- |
 | lanes | 3 to 6 | 3 | 3 | 3 | bench workload |
 | cycles per subband, scaled to 4 lanes | at most 2,400 | 1,539 (2,052 at 3 lanes) | 1,539 (2,052 at 3 lanes) | 1,539 (2,052 at 3 lanes) | signoff goals |
@@ -77,11 +80,10 @@ limits (run of 29e4dd3), the power grid within its IR limit, the port-register w
 clock leads, the idle power ratio, the whole sign-off run on the routed design, and the hand-off
 views with the power report and their read-back.
 
-Open: the rtl check, which we take for a fault of the sign-off command (a `tool:` row). No run
-from scratch has used the last repair in its present form: the run of 29e4dd3 started from the
-swapped second route of 2a9037e, whose stage stamps were renewed by hand. A rebuild from a clean
-clone gave the same databases as those runs at every stage up to the swapped second route (runs: Rebuild
-from a clean clone), but it has not yet reached the last repair or sign-off. The design is flat, so no script joins timing across a hierarchy. The
+Open: the rtl check, which cannot serve this design (a `tool:` row). Listing the registers
+that synthesis moves under `[[retimed]]`, as the check asks, clears the small cases and every cut
+of the core that was tried, but not the core or the whole block (runs: The rtl check on small
+cases). The design is flat, so no script joins timing across a hierarchy. The
 constraints set no limit on clock-path slew, so no own clock-slew check is needed; the kit's
 clock-pin slew falls to the sign-off command's clocks check, and Liberty's limits to its
 electrical check.
@@ -109,8 +111,8 @@ database's M9 straps into `signoff/che_bumps.toml`, which `make signoff` renews.
 The project needs the machine's sign-off command `signoff` (version 1.6d), OpenROAD with
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog,
 OpenSTA, KLayout's Python module (through `$PYTHON_EXE`) and Python 3.11 with pytest and NumPy.
-Only `signoff` decides sign-off, and only SIGNOFF PASS is signed off. We take its rtl check for
-faulty on this design (the `tool:` row of `signoff/pending`, and Known weaknesses below); in its
+Only `signoff` decides sign-off, and only SIGNOFF PASS is signed off. Its rtl check cannot
+serve this design (the `tool:` row of `signoff/pending`, and Known weaknesses below); in its
 place stands the testbench on the synthesized and routed netlists.
 
 ## Tests
@@ -220,15 +222,18 @@ synthesis that keeps the hierarchy.
   Mutants 21 and 24 (root gates held open) are caught by the core reset from idle in the resets
   run, and 26 (the rounder's overflow at 32 to 64 times full scale) by segment 07 of the tracker
   case, which writes an indefinite P over APB; pilots alone never drive W' that far.
-- The rtl check fails on thousands of registers (6,445 of 14,772 on 2a9037e), on the synthesized
-  netlist already, and we take it for a fault of the sign-off command (the `tool:` row in
-  `signoff/pending`). A 36-line module, a three-word unpacked array used as a shift register beside
-  an 8x8 multiplier, fails it after the flow's Yosys steps, while Yosys's k-induction proves that
-  netlist equal to the RTL; without the multiplier, or with the array packed, it passes. The core
-  has the same pattern and still fails on 4,583 registers with those arrays packed, so part of the
-  count is not explained. No own equivalence check of the whole netlist stands in. What stands in
-  is the testbench, which passes on the synthesized and the routed netlist from random start
-  states (sign-off's gatesim).
+- The rtl check fails on thousands of registers (6,445 of 14,772 on the routed netlist of
+  29e4dd3), on the synthesized netlist already. Synthesis moves registers there: memory inference
+  merges and renames the words of small unpacked arrays, and memory_dff merges registers into read
+  ports and leaves unnamed copies. Listing such registers under `[[retimed]]`, as the check asks,
+  clears the small cases and every cut of the core that was tried, but no list made the core or
+  `che` pass. On `che` the check leaves `u_ingress.u_sums.pair_y_q` unproved although it pairs
+  every register that its next state reads, and the same structure passes in the ingress alone,
+  so we keep the item as a `tool:` row (runs: The rtl check on small cases). A synthesis that keeps
+  every register under its RTL name was not tried, since it needs a new layout. No own
+  equivalence check of the whole netlist stands in: an own sequential proof with Yosys and ABC
+  proved most units alone but did not finish on the core. What stands in is the testbench, which
+  passes on the synthesized and the routed netlist from random start states (sign-off's gatesim).
 - The tracker model keeps a small part of the serving channel in the basis at 40 dB SNR with a
   300 ns delay spread (the reference model's studies in the model document).
 - The specification requires `rst_n` to be asserted no later than `presetn` at power-up. With
