@@ -286,6 +286,13 @@ core or ``che`` pass. On ``che`` the check leaves ``pair_y_q`` unproved although
 its next state reads is paired, and the same structure passes in the ingress alone, so the rtl
 row stays a ``tool:`` row with that case. Earlier runs read the arrays as flip-flops
 (``--no-implicit-memories``, ``-nordff``), which names them as flat vectors (``entry_data[k]``
-for the RTL's ``entry_data[w][b]``) and pairs even fewer. A synthesis that keeps every register
-under its RTL name, words included, was not tried, since it changes the netlist and needs a new
-layout.
+for the RTL's ``entry_data[w][b]``) and pairs even fewer. A synthesis that keeps the words'
+names was tried on the core alone, outside the flow: the flow's steps with ``memory_collect`` and
+``memory_map`` right after ``proc``, so that every array is flip-flops named by word and bit before
+synthesis starts (with and without ``-nordff``, which gave the same netlist for the check). The
+three pipes and the interpolator's slot tables then find their partners, and the core fails on
+3,856 of 9,729 registers, 6 of 438 outputs (``trk_latency_*``) and 117 macro inputs, with 122 RTL
+registers without a partner instead of 214 (10 min each). The rest are mostly the sequencer's
+registers, constant bits of the lanes and arrays that the check's own reading of the RTL merges
+(``u_tree.shift``, ``u_tree.wide``). That synthesis changes the netlist and would need a new
+layout, so the flow keeps its steps.

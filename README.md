@@ -229,8 +229,9 @@ synthesis that keeps the hierarchy.
   clears the small cases and every cut of the core that was tried, but no list made the core or
   `che` pass. On `che` the check leaves `u_ingress.u_sums.pair_y_q` unproved although it pairs
   every register that its next state reads, and the same structure passes in the ingress alone,
-  so we keep the item as a `tool:` row (runs: The rtl check on small cases). A synthesis that keeps
-  every register under its RTL name was not tried, since it needs a new layout. No own
+  so we keep the item as a `tool:` row (runs: The rtl check on small cases). A synthesis that maps the
+  arrays to flip-flops before synthesis, tried on the core alone, cuts the unpartnered
+  registers from 214 to 122 but does not pass, and it would need a new layout. No own
   equivalence check of the whole netlist stands in: an own sequential proof with Yosys and ABC
   proved most units alone but did not finish on the core. What stands in is the testbench, which
   passes on the synthesized and the routed netlist from random start states (sign-off's gatesim).
