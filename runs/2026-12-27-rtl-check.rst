@@ -294,5 +294,8 @@ three pipes and the interpolator's slot tables then find their partners, and the
 3,856 of 9,729 registers, 6 of 438 outputs (``trk_latency_*``) and 117 macro inputs, with 122 RTL
 registers without a partner instead of 214 (10 min each). The rest are mostly the sequencer's
 registers, constant bits of the lanes and arrays that the check's own reading of the RTL merges
-(``u_tree.shift``, ``u_tree.wide``). That synthesis changes the netlist and would need a new
+(``u_tree.shift``, ``u_tree.wide``). In that netlist memory_dff merged nothing, yet the check's
+random runs still find differences in 81 registers, among them the gain unit's input registers,
+``front_step`` and lane 2's sums, while the gain unit and the lane pass alone. That synthesis
+changes the netlist and would need a new
 layout, so the flow keeps its steps.
