@@ -6,11 +6,17 @@ export DESIGN_NAME = che
 export DESIGN_NICKNAME = che
 export PLATFORM = asap7
 
-# Sources come from design.json unless VERILOG_FILES is given on make's command line.
+# Sources come from design.json unless VERILOG_FILES is given on make's command line. They are
+# read once, into simple variables: as recursive ones, every export ran python again, which made
+# each call of the stock flow's make take about 18 s.
 CHE_DESIGN = python3 -c 'import json; d = json.load(open("$(CHE_ROOT)/design.json")); print(" ".join("$(CHE_ROOT)/" + f for f in d["$(1)"] or []))'
 ifneq ($(wildcard $(CHE_ROOT)/design.json),)
-export VERILOG_FILES ?= $(shell $(call CHE_DESIGN,files))
-export VERILOG_INCLUDE_DIRS ?= $(shell $(call CHE_DESIGN,inc))
+ifeq ($(origin VERILOG_FILES),undefined)
+export VERILOG_FILES := $(shell $(call CHE_DESIGN,files))
+endif
+ifeq ($(origin VERILOG_INCLUDE_DIRS),undefined)
+export VERILOG_INCLUDE_DIRS := $(shell $(call CHE_DESIGN,inc))
+endif
 else ifeq ($(VERILOG_FILES),)
 $(error che: design.json is missing and VERILOG_FILES is not given)
 endif
