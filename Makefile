@@ -42,26 +42,25 @@ unit-cells:
 include flow/flow.mk
 include scripts/checks.mk
 
-early: place
+early: placed
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
-check-floorplan: place
+check-floorplan: placed
 	$(PYTHON) scripts/check_floorplan.py --odb $(PLACED_ODB) --settings flow/config.mk
 
 # the floorplan check must fail on a wrong target
-check-floorplan-selftest: place
+check-floorplan-selftest: placed
 	! $(PYTHON) scripts/check_floorplan.py --odb $(PLACED_ODB) --settings flow/floorplan.toml \
 		--settings tests/cases/floorplan/wrong_pin_side.toml --settings flow/config.mk \
 		> build/check_floorplan_selftest.txt 2>&1
 	grep -q "FAIL" build/check_floorplan_selftest.txt
 
-# The flow through placement runs beside the function checks, each part in the order given. The
-# flow's part is a serial make of its own, since the stock flow's targets are not safe to run side
-# by side; each part's output comes out in one piece.
+# The flow through placement runs beside the function checks. Its stock stages run one at a time,
+# and the checks of the placed design side by side; each part's output comes out in one piece.
 ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-flow ci-checks
 ci-flow:
-	$(MAKE) --no-print-directory -j1 early check-floorplan check-floorplan-selftest
+	$(MAKE) --no-print-directory -j4 --output-sync=target place early check-floorplan check-floorplan-selftest
 ci-checks: model-test function xcheck own-checks-selftest
 
 # Whole sign-off on the routed design, the project's own checks, and the hand-off views with the

@@ -12,7 +12,9 @@ CHE_FLOORPLAN_SETTINGS ?= flow/floorplan.toml flow/config.mk
 # DFFHQx4 is the one flop with Q, and it has no scan twin.
 CHE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-CHE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The stock flow's targets are not safe to run side by side, so its make is serial whatever -j
+# the caller gives.
+CHE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CHE_WORK) \
 	NUM_CORES=$(CHE_NUM_CORES) DONT_USE_CELLS='$(CHE_DONT_USE)'
 
@@ -31,7 +33,7 @@ PLACE_INPUTS = design.json $(CHE_SOURCES) flow/config.mk flow/flow.mk flow/floor
 	flow/pdn.tcl flow/pins.tcl flow/scan_stitch.tcl flow/place_connect.tcl flow/checks.tcl \
 	flow/util.tcl constraints/che_flow.sdc constraints/che_timing.tcl
 
-.PHONY: synth floorplan place FORCE
+.PHONY: synth floorplan placed place place-checks place-reports FORCE
 FORCE:
 
 # A change in placement's inputs empties the build folder, since the stock flow's own targets
@@ -47,14 +49,21 @@ floorplan: synth
 	$(CHE_ORFS) floorplan
 	$(CHE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=2_5_checks CHE_STAGE=floorplan
 
-place: floorplan
+# The checks, reports and picture of the placed design only read it, so they may run side by side.
+placed: floorplan
 	$(CHE_ORFS) place
+
+place-checks: placed
 	$(CHE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=3_7_checks CHE_STAGE=place
+
+place-reports: placed
 	$(CHE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reports.tcl RUN_LOG_NAME_STEM=3_8_reports CHE_REPORTS=$(CHE_REPORTS)
 	CHE_DB=$(PLACED_ODB) CHE_IMAGE=$(CHE_REPORTS)/place.png QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_splash -exit $(CURDIR)/flow/image.tcl
 	python3 scripts/check_floorplan.py --odb $(PLACED_ODB) $(addprefix --settings ,$(CHE_FLOORPLAN_SETTINGS)) \
 		--report $(CHE_REPORTS)/check_floorplan.txt
+
+place: place-checks place-reports
 
 
 include flow/route.mk

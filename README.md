@@ -122,8 +122,8 @@ model's tests, the testbench with mutants and coverage through `signoff`, the fo
 check, each own check on its bad case in `tests/cases` (among them the footprint guard of the
 threshold-voltage swap stage, which must refuse a swap between drive strengths), the flow through
 placement with its checks, `signoff run --early` on the placed database, and the floorplan check
-together with its run on a wrong target. The flow's part runs beside the others (`make -j2`), in a
-serial make of its own.
+together with its run on a wrong target. The flow's part runs beside the others (`make -j2`). Its
+stock stages run one at a time, and the checks of the placed database side by side.
 
 ## Layout of the repository
 
