@@ -368,3 +368,13 @@ Synthesis rows are timed with ideal clocks and no wires. Area is standard cells 
      - 0
      - 0 router violations after the route from the guides; sign-off drc clean, lvs clean
      - 21,453 (15,323 cells, 6,131 macros)
+   * - `Final report in the functional mode <2026-12-28-final-report-ci.rst>`_, final stage again on the route of 29e4dd3 (SIGNOFF OPEN, open: rtl; func mode, SS, from sign-off)
+     - 7342af0
+     - GDS; whole sign-off run with ``--record``, own checks, views; final database byte-identical to that of 29e4dd3
+     - 107,324
+     - +3.9
+     - 0
+     - +6.1 (FF, met in every mode and corner)
+     - 0
+     - 0 router violations; sign-off drc clean, lvs clean
+     - 21,453 (15,323 cells, 6,131 macros)

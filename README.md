@@ -34,10 +34,13 @@ Liberty's slew limit (worst 299.9 ps). Only the rtl check stays open, on its `to
 lock check had nothing to compare in the clone's folder; `signoff lock` passes in the repository.
 A rebuild of every stage from a clean clone with an empty `build/` then repeated this run exactly
 (runs: Rebuild from a clean clone): the same final database, SIGNOFF OPEN with 26 checks passed
-and only rtl open, and the same sign-off figures but the simulator's wall time.
+and only rtl open, and the same sign-off figures but the simulator's wall time. The final stage
+ran again at 7342af0, whose final report now times the func mode, and wrote the same final
+database; `make signoff` in the repository then gave SIGNOFF OPEN with 27 checks passed (the lock
+check among them) and only rtl open (runs: Final report in the functional mode, and a shorter CI).
 The table gives each target against the release and the two last runs.
 
-| target | specification | release 1.0 (b4cb828) | last repair timed on estimates (febf74c) | last repair with clock and far-load edits (29e4dd3; default flow; equal in the rebuild from a clean clone) | check |
+| target | specification | release 1.0 (b4cb828) | last repair timed on estimates (febf74c) | last repair with clock and far-load edits (29e4dd3; default flow; equal in the rebuild from a clean clone and in the run of 7342af0) | check |
 | --- | --- | --- | --- | --- | --- |
 | lanes | 3 to 6 | 3 | 3 | 3 | bench workload |
 | cycles per subband, scaled to 4 lanes | at most 2,400 | 1,539 (2,052 at 3 lanes) | 1,539 (2,052 at 3 lanes) | 1,539 (2,052 at 3 lanes) | signoff goals |
@@ -70,7 +73,7 @@ The table gives each target against the release and the two last runs.
 | scan shift through every chain | pass | 16 chains, 14,875 flops, lengths 650 to 949 | 16 chains, 14,875 flops, lengths 650 to 949 | 16 chains, 14,875 flops, lengths 650 to 949 | own scan_shift |
 | four-state reset check | no unknown control output | pass | pass | pass | make xcheck |
 | hand-off views read back | pass | pass (LEF and GDS, netlist with SPEF and both modes' SDC in OpenSTA, both Liberty models, power report) | pass (the same read-back) | pass (the same read-back) | make views-check |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (open: rtl, slack, clocks, electrical) | SIGNOFF OPEN (open: rtl, slack, clocks, electrical; lock not applicable in the run's folder) | SIGNOFF OPEN (26 passed; open: rtl; lock not applicable in the run's folder); the first run, before three stale rows were removed, gave SIGNOFF FAIL on them | signoff |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (open: rtl, slack, clocks, electrical) | SIGNOFF OPEN (open: rtl, slack, clocks, electrical; lock not applicable in the run's folder) | SIGNOFF OPEN (26 passed; open: rtl; lock not applicable in the run's folder; 27 passed with lock in the run of 7342af0); the first run, before three stale rows were removed, gave SIGNOFF FAIL on them | signoff |
 
 Closed: the specification with its corrected size, the bit-exact reference model, the RTL at full
 size, the testbench with its figures within the goals, mutants and coverage (in CI), constraints by
@@ -123,7 +126,9 @@ check, each own check on its bad case in `tests/cases` (among them the footprint
 threshold-voltage swap stage, which must refuse a swap between drive strengths), the flow through
 placement with its checks, `signoff run --early` on the placed database, and the floorplan check
 together with its run on a wrong target. The flow's part runs beside the others (`make -j2`). Its
-stock stages run one at a time, and the checks of the placed database side by side.
+stock stages run one at a time, and the checks of the placed database side by side. On a clean
+clone of a0aa50c with an empty HOME it took 19 min 36 s (runs: Final report in the functional
+mode, and a shorter CI).
 
 ## Layout of the repository
 
@@ -235,6 +240,10 @@ synthesis that keeps the hierarchy.
   equivalence check of the whole netlist stands in: an own sequential proof with Yosys and ABC
   proved most units alone but did not finish on the core. What stands in is the testbench, which
   passes on the synthesized and the routed netlist from random start states (sign-off's gatesim).
+- The flow's shift-mode figures (the threshold-swap stage's FLW-0986 lines) come from the shift
+  constraints read over the func ones in one session, and they are not sign-off's: on the final
+  database of 29e4dd3 that reading gave setup +912.5 ps at SS against sign-off's +754.1 ps. The
+  final report therefore gives the func mode alone, where its figures equal sign-off's.
 - The tracker model keeps a small part of the serving channel in the basis at 40 dB SNR with a
   300 ns delay spread (the reference model's studies in the model document).
 - The specification requires `rst_n` to be asserted no later than `presetn` at power-up. With
