@@ -93,26 +93,34 @@ ended; the stock flow's own make stays serial.
    * - part of the flow in CI
      - a57c34c
      - a95055c
+     - a0aa50c
    * - synthesis
      - 6 min 02 s
      - 4 min 12 s
+     - 4 min 09 s
    * - floorplan and its checks
      - 5 min 17 s
      - 2 min 09 s
+     - 2 min 07 s
    * - global placement
      - 8 min 40 s
+     - 7 min 04 s
      - 7 min 04 s
    * - resizing and detailed placement
      - 5 min 12 s
      - 4 min 21 s
+     - 4 min 38 s
    * - checks, reports, early check, floorplan check
      - 5 min 00 s
      - 3 min 47 s
+     - 1 min 38 s
    * - whole CI
      - 30 min 11 s
      - 21 min 33 s
+     - 19 min 36 s
 
-The synthesized netlist of the a95055c clone equals that of the a57c34c clone but for the
+The flow ran on 8 threads in each. The synthesized netlist of the a95055c
+clone equals that of the a57c34c clone but for the
 source paths in its attributes, and the placed databases hold the same instances, masters,
 locations, orientations and net pins (the instance and net lists of the comparison script of the
 rebuild).
@@ -120,8 +128,8 @@ rebuild).
 Sign-off
 --------
 
-``make signoff SIGNOFF_FLAGS=--record`` then ran in the repository at 7342af0 on the final stage
-above (53 min 23 s, exit 0; no stage before the final one was rebuilt, and the views were written
+``make signoff SIGNOFF_FLAGS=--record`` then ran in the repository at a0aa50c, which changes only
+how CI orders the placement checks, on the final stage above (53 min 23 s, exit 0; no stage before the final one was rebuilt, and the views were written
 again from the new final files). The whole run gave:
 
 .. code-block:: text

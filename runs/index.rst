@@ -369,7 +369,7 @@ Synthesis rows are timed with ideal clocks and no wires. Area is standard cells 
      - 0 router violations after the route from the guides; sign-off drc clean, lvs clean
      - 21,453 (15,323 cells, 6,131 macros)
    * - `Final report in the functional mode <2026-12-28-final-report-ci.rst>`_, final stage again on the route of 29e4dd3 (SIGNOFF OPEN, open: rtl; func mode, SS, from sign-off)
-     - 7342af0
+     - 7342af0 (final stage), a0aa50c (sign-off)
      - GDS; whole sign-off run with ``--record``, own checks, views; final database byte-identical to that of 29e4dd3
      - 107,324
      - +3.9
