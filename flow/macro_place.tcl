@@ -73,7 +73,7 @@ proc che_m4_grid {} {
       return [list $origin $step]
     }
   }
-  utl::error FLW 903 "No M4 track grid."
+  utl::error FLW 1022 "No M4 track grid."
 }
 
 proc che_pin_offsets {inst} {
@@ -111,7 +111,7 @@ proc che_onto_tracks {inst} {
       return $rows
     }
   }
-  utl::error FLW 904 "SRAM [$inst getName] has signal pins off the M4 tracks at offsets\
+  utl::error FLW 1023 "SRAM [$inst getName] has signal pins off the M4 tracks at offsets\
     [che_pin_offsets $inst] nm, which no row step mends."
 }
 
@@ -119,7 +119,7 @@ foreach inst [list $ls0 $basis $tracker $covariance] {
   utl::info FLW 905 "[$inst getName]: [che_onto_tracks $inst] rows down for its pins on the M4 tracks."
 }
 set rows [che_onto_tracks $ls1]
-utl::info FLW 905 "[$ls1 getName]: $rows rows down for its pins on the M4 tracks."
+utl::info FLW 1024 "[$ls1 getName]: $rows rows down for its pins on the M4 tracks."
 lassign [$taps getLocation] x y
 $taps setPlacementStatus PLACED
 $taps setLocation $x [expr {$y - $rows * round(0.27 * [$block getDbUnitsPerMicron])}]

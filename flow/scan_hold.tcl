@@ -59,7 +59,7 @@ proc che_scan_hold {stage rounds parasitics} {
   }
   set master [[ord::get_db] findMaster $::env(CHE_SCAN_HOLD_BUFFER)]
   if {$master eq "NULL"} {
-    utl::error FLW 952 "No cell $::env(CHE_SCAN_HOLD_BUFFER) for scan-input hold."
+    utl::error FLW 1025 "No cell $::env(CHE_SCAN_HOLD_BUFFER) for scan-input hold."
   }
   set step $::env(CHE_SCAN_HOLD_DELAY_PS)
   set scan_inputs {}

@@ -52,7 +52,7 @@ proc che_scan_restitch {} {
     } elseif {$kind eq "flop"} {
       dict set next_of $source $inst
     } else {
-      utl::error FLW 970 "Scan input of [$inst getName] comes from neither a flop nor a scan port."
+      utl::error FLW 1026 "Scan input of [$inst getName] comes from neither a flop nor a scan port."
     }
   }
 
@@ -61,7 +61,7 @@ proc che_scan_restitch {} {
   set groups_total 0
   dict for {port first} $first_of {
     if {![regexp {^scan_in\[(\d+)\]$} $port -> chain]} {
-      utl::error FLW 971 "Scan chain starts at port $port."
+      utl::error FLW 1027 "Scan chain starts at port $port."
     }
     set order {}
     set inst $first
@@ -137,7 +137,7 @@ proc che_scan_restitch {} {
         }
       }
       if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
-        utl::error FLW 972 "scan_out\[$chain\] is not driven through buffers from its chain."
+        utl::error FLW 1028 "scan_out\[$chain\] is not driven through buffers from its chain."
       }
       set input [$driver findITerm A]
       set net [$input getNet]
@@ -161,6 +161,6 @@ proc che_scan_restitch {} {
       }
     }
   }
-  utl::info FLW 973 "Scan chains restitched by leaf net: [dict size $first_of] chains,\
+  utl::info FLW 1029 "Scan chains restitched by leaf net: [dict size $first_of] chains,\
     $groups_total leaf groups, $moved scan inputs moved."
 }

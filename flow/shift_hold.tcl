@@ -12,7 +12,7 @@ proc che_shift_hold {stage parasitics} {
   log_cmd read_sdc $::env(CHE_SHIFT_SDC)
   set_propagated_clock [all_clocks]
   log_cmd estimate_parasitics $parasitics
-  utl::info FLW 975 [format "%s shift mode: hold worst %.1f ps before repair." $stage \
+  utl::info FLW 1030 [format "%s shift mode: hold worst %.1f ps before repair." $stage \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -max_iterations $::env(CHE_HOLD_REPAIR_ITERATIONS) -verbose

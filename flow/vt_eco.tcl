@@ -169,7 +169,7 @@ proc che_vt_eco {setup_margin hold_margin rounds count} {
         incr slowed
       }
     }
-    utl::info FLW 985 [format "VT swap, hold round %d: %d paths under %g ps, %d cells one threshold slower,\
+    utl::info FLW 1033 [format "VT swap, hold round %d: %d paths under %g ps, %d cells one threshold slower,\
       worst hold %.1f ps." $round $paths $hold_margin $slowed [che_vt_worst min]]
     if {!$slowed} {
       break
@@ -181,7 +181,7 @@ proc che_vt_eco {setup_margin hold_margin rounds count} {
     set inst [$block findInst $name]
     if {$master ne [$inst getMaster]} {
       if {![che_same_footprint $master [$inst getMaster]]} {
-        utl::error FLW 981 "VT swap: $name went from [$master getName] to [[$inst getMaster] getName],\
+        utl::error FLW 1031 "VT swap: $name went from [$master getName] to [[$inst getMaster] getName],\
           another outline or other pin shapes."
       }
       incr changed
@@ -190,6 +190,6 @@ proc che_vt_eco {setup_margin hold_margin rounds count} {
   if {[llength [$block getInsts]] != $instances} {
     utl::error FLW 982 "VT swap: the number of instances changed."
   }
-  utl::info FLW 984 "VT swap: $changed instances on another threshold, each of the same outline and pin shapes."
+  utl::info FLW 1032 "VT swap: $changed instances on another threshold, each of the same outline and pin shapes."
   return $changed
 }
