@@ -299,3 +299,22 @@ random runs still find differences in 81 registers, among them the gain unit's i
 ``front_step`` and lane 2's sums, while the gain unit and the lane pass alone. That synthesis
 changes the netlist and would need a new
 layout, so the flow keeps its steps.
+
+Test mode held
+--------------
+
+On 2026-12-28 the check ran once more on the routed netlist of 29e4dd3, still with signoff 1.6d,
+with ``test_mode`` held at 0 beside ``scan_en`` in the ``[[inserted]]`` entry of a configuration
+outside the repository. ``pair_y_q[0]`` reads ``test_mode`` through the core reset's bypass, and
+the func mode holds it at 0. The check still failed, a little lower (17 min 24 s):
+
+.. code-block:: text
+
+    fail registers: 6031 of 14773 registers' next states differ from the RTL: ...
+    fail macros: 129 of 767 macro inputs differ from the RTL: ...
+    note: compared only with scan_en = 0, test_mode = 0
+    note: 240 registers of the RTL have no partner: ...
+
+``test_mode`` is a port of the RTL and its test logic is the RTL's, so the entry stays as it was.
+The whole sign-off run of the same day, with the entry unchanged, gave 6,445 of 14,772 registers
+and 129 macro inputs again.

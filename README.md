@@ -236,7 +236,8 @@ synthesis that keeps the hierarchy.
   every register that its next state reads, and the same structure passes in the ingress alone,
   so we keep the item as a `tool:` row (runs: The rtl check on small cases). A synthesis that maps the
   arrays to flip-flops before synthesis, tried on the core alone, cuts the unpartnered
-  registers from 214 to 122 but does not pass, and it would need a new layout. No own
+  registers from 214 to 122 but does not pass, and it would need a new layout. Holding
+  `test_mode` at 0 in the check as well gave 6,031 of 14,773 registers, and no pass. No own
   equivalence check of the whole netlist stands in: an own sequential proof with Yosys and ABC
   proved most units alone but did not finish on the core. What stands in is the testbench, which
   passes on the synthesized and the routed netlist from random start states (sign-off's gatesim).
