@@ -9,35 +9,29 @@ on its own 200 MHz clock, and full scan.
 
 ![che as routed in the run of 29e4dd3](doc/layout.png)
 
-The block is **not signed off**. Release 1.0 is b4cb828: from a fresh clone with an empty `build/`,
-`make signoff SIGNOFF_FLAGS=--record` rebuilt every stage to GDS, ran the whole `signoff run`, the
-own checks, the hand-off views with the power report and the views read-back (runs: Release 1.0).
-The sign-off run gave SIGNOFF FAIL: 21 checks passed, routing and goals failed only on pending rows
-that had nothing left under them (the router's violation and the die area are fixed, and the rows
-are now gone), and rtl, slack, clocks and electrical stayed open. Every miss still open stands in
-`signoff/pending` with its figure and cause.
+The block is **not signed off**: the whole sign-off run gives **SIGNOFF OPEN**, with 27 checks
+passed and only the rtl check open, on its `tool:` row in `signoff/pending`. Setup is met (+3.9 ps
+at SS), hold is met at every corner (+6.1 ps at FF), no clock pin is over 60 ps at TT (worst
+50.6 ps) and no data pin over Liberty's slew limit (worst 299.9 ps). The own checks, the hand-off
+views and their read-back pass.
 
-The latest whole run is 29e4dd3 (runs: Last repair with clock and far-load edits), on which the
-default flow now ends. Its last repair puts a repeater on the long clock wire behind the worst
-paths' launch, moves leaf clock buffers among their registers, buffers the far loads of the nets
-still over the slew limit, times each round on estimates of the changed nets, and routes the
-design again from its guides. It ran after the swaps of the run of 2a9037e (runs: Second route
-and threshold swaps), in a clone that kept that run's results up to its swapped second route,
-and `make signoff SIGNOFF_FLAGS=--record CHE_ROUTE_FIX=1` ran there. Sign-off first gave SIGNOFF FAIL:
-23 checks passed, and slack, clocks and electrical failed only on their pending rows, which had
-nothing left under them and are now gone. With `signoff/pending` as it is now, `make signoff` ran
-again on the same results (48 min 28 s, no stage rebuilt) and the whole run gave **SIGNOFF OPEN**:
-26 checks passed and only rtl is open; the own checks, the views and their read-back passed again.
-Setup is met (+3.9 ps at SS), hold is met at every
-corner (+6.1 ps at FF), no clock pin is over 60 ps at TT (worst 50.6 ps) and no data pin over
-Liberty's slew limit (worst 299.9 ps). Only the rtl check stays open, on its `tool:` row. The
-lock check had nothing to compare in the clone's folder; `signoff lock` passes in the repository.
-A rebuild of every stage from a clean clone with an empty `build/` then repeated this run exactly
-(runs: Rebuild from a clean clone): the same final database, SIGNOFF OPEN with 26 checks passed
-and only rtl open, and the same sign-off figures but the simulator's wall time. The final stage
-ran again at 7342af0, whose final report now times the func mode, and wrote the same final
-database; `make signoff` in the repository then gave SIGNOFF OPEN with 27 checks passed (the lock
-check among them) and only rtl open (runs: Final report in the functional mode, and a shorter CI).
+These figures come from the run of 29e4dd3 (runs: Last repair with clock and far-load edits), on
+which the default flow ends. Its last repair puts a repeater on the long clock wire behind the
+worst paths' launch, moves leaf clock buffers among their registers, buffers the far loads of the
+nets still over the slew limit, times each round on estimates of the changed nets, and routes the
+design again from its guides. That run started from the swapped second route of 2a9037e, so a
+rebuild of every stage from a clean clone with an empty `build/` followed (runs: Rebuild from a
+clean clone). It wrote the same final database and gave SIGNOFF OPEN with 26 checks passed and only
+rtl open (the lock check has nothing to compare in a clone's folder), with the same sign-off
+figures but the simulator's wall time. The final stage ran again at 7342af0, whose final report
+now times the func mode, and wrote the same final database; `make signoff` in the repository then
+gave the verdict above, the lock check among the passed ones (runs: Final report in the
+functional mode, and a shorter CI).
+
+Release 1.0 is b4cb828: from a fresh clone with an empty `build/`, `make signoff
+SIGNOFF_FLAGS=--record` rebuilt every stage to GDS, ran the whole `signoff run`, the own checks,
+the hand-off views with the power report and the views read-back (runs: Release 1.0). Its
+sign-off run gave SIGNOFF FAIL, with rtl, slack, clocks and electrical open.
 The table gives each target against the release and the two last runs.
 
 | target | specification | release 1.0 (b4cb828) | last repair timed on estimates (febf74c) | last repair with clock and far-load edits (29e4dd3; default flow; equal in the rebuild from a clean clone and in the run of 7342af0) | check |
