@@ -121,8 +121,8 @@ threshold-voltage swap stage, which must refuse a swap between drive strengths),
 placement with its checks, `signoff run --early` on the placed database, and the floorplan check
 together with its run on a wrong target. The flow's part runs beside the others (`make -j2`). Its
 stock stages run one at a time, and the checks of the placed database side by side. On a clean
-clone of a0aa50c with an empty HOME it took 19 min 36 s (runs: Final report in the functional
-mode, and a shorter CI).
+clone with an empty HOME it took 19 min 36 s on a0aa50c and 20 min 16 s on 802e22d (runs: Final
+report in the functional mode, and a shorter CI).
 
 ## Layout of the repository
 
