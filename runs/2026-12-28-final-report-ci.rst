@@ -121,7 +121,7 @@ ended; the stock flow's own make stays serial.
 
 The flow ran on 8 threads in each. A later CI on 802e22d, whose changes since a0aa50c are message
 numbers and records, took 20 min 16 s (synthesis 4 min 47 s beside the mutant runs, global
-placement 6 min 29 s), so the whole varies by about a minute from run to run. The synthesized netlist of the a95055c
+placement 7 min 18 s), so the whole varies by about a minute from run to run. The synthesized netlist of the a95055c
 clone equals that of the a57c34c clone but for the
 source paths in its attributes, and the placed databases hold the same instances, masters,
 locations, orientations and net pins (the instance and net lists of the comparison script of the
