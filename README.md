@@ -24,8 +24,8 @@ rebuild of every stage from a clean clone with an empty `build/` followed (runs:
 clean clone). It wrote the same final database and gave SIGNOFF OPEN with 26 checks passed and only
 rtl open (the lock check has nothing to compare in a clone's folder), with the same sign-off
 figures but the simulator's wall time. The final stage ran again at 7342af0, whose final report
-now times the func mode, and wrote the same final database; `make signoff` in the repository then
-gave the verdict above, the lock check among the passed ones (runs: Final report in the
+now times the func mode, and wrote the same final database; `make signoff` in the repository at
+a0aa50c then gave the verdict above, the lock check among the passed ones (runs: Final report in the
 functional mode, and a shorter CI).
 
 Release 1.0 is b4cb828: from a fresh clone with an empty `build/`, `make signoff
@@ -34,7 +34,7 @@ the hand-off views with the power report and the views read-back (runs: Release 
 sign-off run gave SIGNOFF FAIL, with rtl, slack, clocks and electrical open.
 The table gives each target against the release and the two last runs.
 
-| target | specification | release 1.0 (b4cb828) | last repair timed on estimates (febf74c) | last repair with clock and far-load edits (29e4dd3; default flow; equal in the rebuild from a clean clone and in the run of 7342af0) | check |
+| target | specification | release 1.0 (b4cb828) | last repair timed on estimates (febf74c) | last repair with clock and far-load edits (29e4dd3; default flow; equal in the rebuild from a clean clone and after the final stage of 7342af0) | check |
 | --- | --- | --- | --- | --- | --- |
 | lanes | 3 to 6 | 3 | 3 | 3 | bench workload |
 | cycles per subband, scaled to 4 lanes | at most 2,400 | 1,539 (2,052 at 3 lanes) | 1,539 (2,052 at 3 lanes) | 1,539 (2,052 at 3 lanes) | signoff goals |
@@ -67,7 +67,7 @@ The table gives each target against the release and the two last runs.
 | scan shift through every chain | pass | 16 chains, 14,875 flops, lengths 650 to 949 | 16 chains, 14,875 flops, lengths 650 to 949 | 16 chains, 14,875 flops, lengths 650 to 949 | own scan_shift |
 | four-state reset check | no unknown control output | pass | pass | pass | make xcheck |
 | hand-off views read back | pass | pass (LEF and GDS, netlist with SPEF and both modes' SDC in OpenSTA, both Liberty models, power report) | pass (the same read-back) | pass (the same read-back) | make views-check |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (open: rtl, slack, clocks, electrical) | SIGNOFF OPEN (open: rtl, slack, clocks, electrical; lock not applicable in the run's folder) | SIGNOFF OPEN (26 passed; open: rtl; lock not applicable in the run's folder; 27 passed with lock in the run of 7342af0); the first run, before three stale rows were removed, gave SIGNOFF FAIL on them | signoff |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (open: rtl, slack, clocks, electrical) | SIGNOFF OPEN (open: rtl, slack, clocks, electrical; lock not applicable in the run's folder) | SIGNOFF OPEN (26 passed; open: rtl; lock not applicable in the run's folder; 27 passed with lock in the repository at a0aa50c); the first run, before three stale rows were removed, gave SIGNOFF FAIL on them | signoff |
 
 Closed: the specification with its corrected size, the bit-exact reference model, the RTL at full
 size, the testbench with its figures within the goals, mutants and coverage (in CI), constraints by
