@@ -157,16 +157,18 @@ its section Pilot order and PRB grid. A start that fails the check is rejected: 
 ``STATUS.start_rejected`` and has no other effect, whatever the queue holds.
 
 The front end works on one symbol at a time, and one accepted start can wait behind it in a
-one-deep queue. An accepted start is queued whenever the queue has room, in any cycle and whether
+queue. An accepted start is queued whenever the queue has room, in any cycle and whether
 the front end is idle or busy. For example, two starts in consecutive cycles from idle both run,
-the second one after the first, and so do two starts a few cycles apart. Only a start that meets a
-start already waiting is dropped. It sets ``STATUS.start_dropped`` and has no other effect, so a
-third start in the cycle after those two is dropped.
+the second one after the first, and so do two starts a few cycles apart. While a pending command
+or initialization holds the waiting start back and the front end is idle, one more start is queued
+behind it, and a start that meets both is dropped. At any other time a start that meets a start
+already waiting is dropped. A dropped start sets ``STATUS.start_dropped`` and has no other effect,
+so a third start in the cycle after two consecutive ones from idle is dropped.
 
 A waiting symbol begins when the front end has accepted the last pilot of the running one, or has
 aborted it, and no command or initialization is pending (section Indirect memory access). A start
 up to the cycle that ends with the running symbol's last pilot transfer, or with its abort, still
-meets the waiting one and is dropped. In the few cycles until the waiting symbol has begun a start
+meets the waiting one and is dropped. In the 8 ``clk`` cycles after that transfer or abort a start
 can be dropped or queued, and from then on the queue has room. Estimation of the earlier symbol
 then finishes while the next one's pilots are taken in.
 
@@ -205,11 +207,14 @@ write completes can see either value.
      - ``pilot_first`` = 1
      - not accepted; the symbol is aborted and ``STATUS.pilot_error`` is set
 
-A pilot that is not accepted stays at the port and is offered to the next symbol that begins, so
-one lost or extra RE costs one symbol. An aborted symbol is estimated over its complete PRBs, as if
-``tmr_n_prb`` had been their number, and its last estimate carries ``est_last``. With no complete
-PRB it gives no estimate. Tracker and covariance state of the complete PRBs is updated as in a
-normal symbol.
+The port registers can hold up to two pilots beyond those the front end has accepted. A pilot that
+is not accepted stays there and is offered to the next symbol that begins, so one lost or extra RE
+costs one symbol. An abort completes within 400 ``clk`` cycles of the pilot that causes it, or about
+130 for a symbol still waiting for its first pilot. Until then the symbol occupies the front end,
+and its STATUS bit is set when the abort completes. An aborted symbol is estimated over its complete
+PRBs, as if ``tmr_n_prb`` had been their number, and its last estimate carries ``est_last``. With no
+complete PRB it gives no estimate. Tracker and covariance state of the complete PRBs is updated as
+in a normal symbol.
 
 Registers
 ---------
@@ -217,9 +222,9 @@ Registers
 The APB slave has no wait states: ``apb_pready`` is high in every access phase, so each transfer
 takes two ``pclk`` cycles. An access that is still open when the APB reset ends waits until
 ``apb_pready`` rises. A read of an unmapped or unaligned address returns 0 with ``apb_pslverr``, and
-a write there is ignored with ``apb_pslverr``. A write to a read-only register is ignored without
-an error. MEM_ADDR, MEM_WDATA and MEM_RDATA have no reset value and keep their contents through
-the APB reset.
+a write there is ignored with ``apb_pslverr``. A write to a read-only register is ignored, and a
+read of MEM_CMD returns 0, both without an error. MEM_ADDR, MEM_WDATA and MEM_RDATA have no reset
+value and keep their contents through the APB reset.
 
 .. list-table::
    :header-rows: 1
@@ -274,18 +279,24 @@ the APB reset.
 
 ``cov_k`` and ``track_kt`` are saturated into 3 to 6 when written, and read back saturated.
 ``busy`` is 1 while a symbol occupies the front end or the back end, a start is waiting, or an
-initialization runs. Words narrower than 256 bits use the low registers, and the unused bits read 0.
-Address bits above a memory's depth are ignored.
+initialization runs. ``init_busy`` follows the core. It rises only when the core has taken
+the initialization, which is later than the CTRL write and after a command posted earlier has run,
+and after an APB reset it still shows an initialization that the core had taken. To wait for an
+initialization, software polls ``CTRL.init``. Both TRACKER_LATENCY fields read 0 until the first
+tracker update after a core reset. Words narrower than 256 bits use the low registers, and the
+unused bits read 0. Address bits above a memory's depth are ignored.
 
 Configuration
 ~~~~~~~~~~~~~
 
-A CONFIG write is sent to the core and sets ``cfg_busy`` until the core has taken it. The core
-reads its copy when a symbol begins in the front end, not when it is started, so the value in use
-is fixed for the whole symbol. A symbol that begins after ``cfg_busy`` has fallen uses the new
-value, and one that begins while ``cfg_busy`` is 1 uses the old or the new value throughout. After a
-core reset the APB side sends CONFIG again by itself. After an APB reset alone, CONFIG reads its
-reset value while the core keeps its copy until the next CONFIG write.
+A CONFIG write is sent to the core and sets ``cfg_busy`` until the core has taken it. The core reads
+its copy when a symbol begins in the front end, not when it is started, so the value in use is fixed
+for the whole symbol. A symbol that begins after ``cfg_busy`` has fallen uses the new value, and one
+that begins while ``cfg_busy`` is 1 uses the old or the new value throughout. ``rst_n`` sets the
+core's copy to the CONFIG reset values, and after a core reset the APB side sends CONFIG again by
+itself. ``cfg_busy`` reads 1 from the start of a core reset until the CONFIG sent again has been
+taken. After an APB reset alone, CONFIG reads its reset value while the core keeps its copy until
+the next CONFIG write.
 
 Indirect memory access
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -297,8 +308,8 @@ the MEM_CMD transfer completes. A start taken by the core in that window can beg
 whole symbol then uses the memory as it was before the command. A start that comes later, while
 the core is idle, waits until the command has run. When the command has run, ``cmd_busy`` falls and ``cmd_done`` is set, and after a read
 MEM_RDATA holds the word. While ``cmd_busy`` is 1, writes to MEM_CMD, MEM_ADDR and MEM_WDATA are
-ignored with ``apb_pslverr``, and so are a MEM_CMD value other than 1 or 2 and a MEM_ADDR write
-with a memory number above 5.
+ignored with ``apb_pslverr``. A MEM_CMD value other than 1 or 2 and a MEM_ADDR write with a memory
+number above 5 are ignored with ``apb_pslverr`` at any time.
 
 An initialization (``CTRL.init``) waits for the running symbols in the same way. A pending command
 or initialization also holds back a start that is already waiting behind a running symbol, so that
@@ -327,10 +338,13 @@ the edge from which the ports reach their reset state.
 
 A reset of one domain alone leaves the other working. While the core is in reset, the APB side sets
 ``STATUS.core_reset``. A posted command still pending then ends with ``cmd_done`` and ``cmd_failed``
-both set, and software must repeat it: it may or may not have run. Writes to CTRL ``init`` and to
-MEM_CMD, and reads of TRACKER_LATENCY and SYMBOL_COUNT, end with ``apb_pslverr`` while the core is in
-reset. An APB reset clears its requests without creating one in the core, and a command the core
-has already taken runs to its end with its result discarded. After either reset the receiving side
+both set, and software must repeat it: it may or may not have run. CTRL writes with ``init`` = 1
+and MEM_CMD writes, and reads of TRACKER_LATENCY and SYMBOL_COUNT, end with ``apb_pslverr`` while
+the core is in reset, and such a CTRL write is ignored as a whole, ``enable`` included. An APB
+reset clears its requests without creating one in the core, and a command the core has already
+taken runs to its end with its result discarded. An event (a start dropped or rejected, a pilot or
+tag error) that the core raises while the APB side is in reset, or within a few cycles of either
+edge of that reset, may or may not set its STATUS bit. After either reset the receiving side
 of every handshake takes the current request level as already seen.
 
 A reset and a transfer can meet only in the few cycles before the port's ready or valid falls.

@@ -601,7 +601,7 @@ Word layouts
    * - tracker
      - ``2b`` and ``2b+1``
      - ``2b``: ``P00`` at 23:0, ``P11`` at 47:24; ``2b+1``: ``P01`` I at 23:0, Q at 47:24; bits
-       63:48 zero
+       63:48 zero in words that the block writes, and stored as given by a MEM_CMD write
    * - taps
      - filter address
      - tap ``i`` at ``16i+15 : 16i``
