@@ -4,11 +4,12 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/che.toml
+ECO_CONFIG := signoff/che_eco.toml
 
 .PHONY: all model-test cases bench mutants coverage function early check-floorplan \
-	check-floorplan-selftest xcheck unit-cells ci ci-flow ci-checks signoff clean
+	check-floorplan-selftest xcheck eco-xcheck unit-cells ci ci-flow ci-checks signoff clean
 
-all: final views
+all: final views eco-final
 
 # reference model
 model-test:
@@ -17,7 +18,7 @@ model-test:
 cases:
 	$(PYTHON) tests/gen_cases.py
 
-# testbench on the RTL, through the sign-off command
+# testbench on the frozen RTL, through the sign-off command
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
@@ -27,12 +28,16 @@ mutants:
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage --out build/signoff/coverage
 
-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
+# testbench, mutants and coverage on the RTL after the ECO
+function: eco-src
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # four-state reset simulation
 xcheck:
 	scripts/xcheck.sh
+
+eco-xcheck: eco-src
+	CHE_RTL=$(CURDIR)/build/eco/src CHE_XCHECK_OUT=$(CURDIR)/build/eco/xcheck scripts/xcheck.sh
 
 # cells and area of each unit, synthesized without flattening
 unit-cells:
@@ -41,6 +46,7 @@ unit-cells:
 
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 early: placed
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
@@ -61,7 +67,7 @@ ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-flow ci-checks
 ci-flow:
 	$(MAKE) --no-print-directory -j4 --output-sync=target place early check-floorplan check-floorplan-selftest
-ci-checks: model-test function xcheck own-checks-selftest
+ci-checks: model-test bench function xcheck eco-xcheck own-checks-selftest
 
 # Whole sign-off on the routed design, the project's own checks, and the hand-off views with the
 # power report, read back as integration reads them. Each runs whatever the others give, and the target fails if any failed. A release

@@ -3,15 +3,17 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/xcheck
+# CHE_RTL names another tree with rtl/ and tb/, such as the ECO's patched copy.
+source_root=${CHE_RTL:-$root}
+out=${CHE_XCHECK_OUT:-$root/build/xcheck}
 mkdir -p "$out"
 rm -f "$out/che_elab.v" "$out/xcheck.vvp" "$out/xcheck.log"
 
 # Elaborate without optimization, and without the assertions, which are not for this check.
 # The kit cell and the macros come in as black boxes from our simulation models, which Icarus
 # then uses.
-files=$(sed -e '/^[[:space:]]*$/d' -e "s|^|$root/|" "$root/rtl/files.f" | tr '\n' ' ')
-models=$(ls "$root"/tb/models/*.sv | tr '\n' ' ')
+files=$(sed -e '/^[[:space:]]*$/d' -e "s|^|$source_root/|" "$source_root/rtl/files.f" | tr '\n' ' ')
+models=$(ls "$source_root"/tb/models/*.sv | tr '\n' ' ')
 yosys -q -l "$out/elab.log" -p "
   read_verilog -sv -lib $models
   read_slang --ignore-assertions $files
@@ -22,7 +24,7 @@ yosys -q -l "$out/elab.log" -p "
   opt_clean
   write_verilog -noattr $out/che_elab.v" > /dev/null
 
-iverilog -g2012 -o "$out/xcheck.vvp" -s che_xcheck_tb "$out/che_elab.v" $models "$root/tb/che_xcheck_tb.sv"
+iverilog -g2012 -o "$out/xcheck.vvp" -s che_xcheck_tb "$out/che_elab.v" $models "$source_root/tb/che_xcheck_tb.sv"
 
 # reset orders and clock phases (ps)
 status=0

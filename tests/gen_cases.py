@@ -32,6 +32,7 @@ FLAG_LATE_READ = 1 << 8
 FLAG_READ_LS = 1 << 9
 FLAG_EITHER = 1 << 16
 FLAG_WRITE_STATE = 1 << 17
+FLAG_HELD = 1 << 18
 STICKY_DROPPED = 1 << 10
 STICKY_REJECTED = 1 << 11
 STICKY_PILOT = 1 << 12
@@ -272,7 +273,8 @@ class Segment:
 
     def __init__(self, case, note, init=False, taps=None, taps_range=(0, 255), config=None,
                  read_state=(), read_taps=False, tag_noise=True, config_mid=None, late_tap=None,
-                 early_tap=None, late_read=None, read_ls=(), either=False, write_state=()):
+                 early_tap=None, late_read=None, read_ls=(), either=False, write_state=(), held=None,
+                 pair=(0, 0)):
         self.case = case
         self.note = note
         self.flags = 0
@@ -331,6 +333,14 @@ class Segment:
         self.read_ls = [(mem, addr, case.model.read_mem(mem, addr)) for mem, addr in read_ls]
         if read_ls:
             self.flags |= FLAG_READ_LS
+        # a basis write (subband, word) and an initialization posted while the first symbol streams,
+        # in the order given, with the second symbol waiting behind them; late: that start is issued
+        # after both are posted
+        self.held = held
+        if held is not None:
+            self.flags |= FLAG_HELD
+        # spacing in clk cycles of the two events under test, and the start's delay after a pclk edge
+        self.pair = pair
         self.tag_noise = tag_noise
         self.starts = []
         self.pilots = []
@@ -393,7 +403,10 @@ class Segment:
                 schedule.append(dict(entry["sym"], cov_k=cov_k, track_kt=track_kt, tap_set=tap_set))
         if self.alternative is not None:
             self.expected_alt, _ = self.alternative.run(schedule, self.pilots)
-        estimates, events = case.model.run(schedule, self.pilots)
+        if self.held is None:
+            estimates, events = case.model.run(schedule, self.pilots)
+        else:
+            estimates, events = self.run_held(schedule)
         if case.model.leftover_pilots:
             raise RuntimeError("%s: %d pilots left at the port" % (self.note, case.model.leftover_pilots))
         sticky = 0
@@ -434,6 +447,24 @@ class Segment:
         self.ran = True
         return estimates, events
 
+    def run_held(self, schedule):
+        """The first symbol, then the two posted operations in order, then the symbol held behind them."""
+        model = self.case.model
+        cut = self.starts[1]["position"]
+        estimates, events = model.run(schedule[:1], self.pilots[:cut])
+        if model.leftover_pilots:
+            raise RuntimeError("%s: the first symbol leaves pilots at the port" % self.note)
+        write_first, _, subband, word = self.held
+        for operation in (("write", "init") if write_first else ("init", "write")):
+            if operation == "write":
+                model.write_mem("basis", subband, word)
+            else:
+                model.init_state()
+        later, later_events = model.run(schedule[1:], self.pilots[cut:])
+        for est in later:
+            est["symbol"] += 1
+        return estimates + later, events + later_events
+
     def write(self, folder):
         if not self.ran:
             self.run()
@@ -449,13 +480,19 @@ class Segment:
         # CONFIG written and read back, tap range, subbands read back, symbols ended, the pilot at
         # which CONFIG is written mid-stream, the tap write's address and word and the pilot at
         # which it is posted, the tracker read's pilot, address and expected word, and the counts
-        # of LS words read back and of state words written
+        # of LS words read back and of state words written, the order of the held operations, and the
+        # spacing and start delay of an event pair
+        held_code = 0
+        if self.held is not None:
+            held_code = int(self.held[0]) | (int(self.held[1]) << 1)
         info = [len(self.words), len(self.expected), len(self.starts), self.flags,
                 config_word(cov_k, track_kt, tap_set), readback, self.taps_range[0], self.taps_range[1],
                 mask & 0xFFFFFFFF, mask >> 32, sum(1 for e in self.expected if e["last"]),
                 self.config_mid[1] if self.config_mid else 0, late_address, late_word & 0xFFFFFFFF,
                 late_word >> 32, late_pilot, read_pilot, read_address, self.late_read_word & 0xFFFFFFFF,
                 self.late_read_word >> 32, len(self.read_ls), len(self.write_state)]
+        if self.held is not None or self.pair[0]:
+            info += [held_code, self.pair[0], self.pair[1]]
         write_hex(folder / "info.hex", info, 32)
         write_hex(folder / "pilots.hex", self.words, 106)
         write_hex(folder / "expect.hex", [cm.pack_est(e["data"]) | (e["sc"] << 128) | (e["port"] << 140)
@@ -469,6 +506,9 @@ class Segment:
         if self.write_state:
             write_hex(folder / "state.hex", [(mem << 264) | (addr << 256) | word
                                              for mem, addr, word in self.write_state], 267)
+        if self.held is not None:
+            write_hex(folder / "held.hex", [(cm.MEMORIES.index("basis") << 264) | (self.held[2] << 256)
+                                            | self.held[3]], 267)
         if self.read_ls:
             write_hex(folder / "ls.hex", [(mem << 136) | (addr << 128) | word for mem, addr, word in self.read_ls], 139)
         if self.state is not None:
@@ -928,6 +968,76 @@ def starts():
     return case
 
 
+def random_basis(rng):
+    """Basis word of two orthonormal random columns."""
+    columns = []
+    for _ in range(2):
+        v = [complex(rng.gauss(0.0, 1.0), rng.gauss(0.0, 1.0)) for _ in range(4)]
+        for u in columns:
+            dot = sum(x.conjugate() * y for x, y in zip(u, v))
+            v = [y - dot * x for x, y in zip(u, v)]
+        norm = math.sqrt(sum(abs(y) ** 2 for y in v))
+        columns.append([y / norm for y in v])
+    return cm.pack_basis([[(round(columns[k][a].real * cm.W_ONE), round(columns[k][a].imag * cm.W_ONE))
+                           for k in range(2)] for a in range(4)])
+
+
+def held_start():
+    case = Case("held_start", 1010, "Waiting starts held behind a basis write and an initialization posted while a"
+                " symbol streams")
+    link = Link(10001, interferer_db=0.0, snr_db=25.0)
+    seg = case.segment("init, tap set 0, CONFIG cov_k 4 track_kt 4; one symbol", init=True, taps=tap_table(41),
+                       taps_range=(0, 63), config=(4, 4, 0))
+    seg.symbol(case.symbol(0b1111, 1, 0, 16), link)
+
+    # A over subbands 0 to 2, B inside one later subband
+    previous = ()
+    for write_first, late, a_start, a_count, subband, b_offset, b_count in (
+            (True, False, 0, 16, 4, 2, 1), (False, False, 8, 20, 6, 0, 8),
+            (True, True, 0, 18, 9, 3, 4), (False, True, 8, 16, 12, 5, 3)):
+        order = ("a write of basis word %d and then an initialization" if write_first
+                 else "an initialization and then a write of basis word %d") % subband
+        when = "after both are posted" if late else "two cycles after A"
+        seg = case.segment("A (%d PRBs) streams while %s are posted; B (%d PRB%s in subband %d), started %s,"
+                           " begins after both have run%s"
+                           % (a_count, order, b_count, "s" * (b_count > 1), subband, when,
+                              "; subband %d read back first" % previous[0] if previous else ""),
+                           read_state=previous, held=(write_first, late, subband, random_basis(case.rng)))
+        seg.symbol(case.symbol(0b1111, 1, a_start, a_count), link)
+        seg.symbol(case.symbol(0b0011, 1, 8 * subband + b_offset, b_count), link)
+        previous = (subband,)
+    case.segment("basis, tracker and covariance of subband %d read back" % previous[0], read_state=previous)
+    return case
+
+
+def event_pairs():
+    case = Case("event_pairs", 1111, "Two events of one kind a few clk cycles apart")
+    link = Link(11001, interferer_db=0.0, snr_db=25.0)
+    seg = case.segment("init, tap set 0, CONFIG cov_k 4 track_kt 4; A and B started in consecutive cycles, A"
+                       " without pilots while pairs of further starts are dropped, then both run",
+                       init=True, taps=tap_table(43), taps_range=(0, 63), config=(4, 4, 0))
+    seg.symbol(case.symbol(0b0011, 1, 40, 4), link)
+    seg.symbol(case.symbol(0b0001, 0, 48, 3), link)
+
+    for spacing in range(1, 7):
+        for delay in range(5):
+            seg = case.segment("a symbol offered two runs of %d pilot%s with an earlier tag, each led by"
+                               " pilot_first, then its own pilots; started %d clk cycles after a pclk edge"
+                               % (spacing, "s" * (spacing > 1), delay),
+                               pair=(spacing, delay))
+            sym = case.symbol(0b0001, 0, 8 * (spacing + 1) + delay, 1)
+            tag = (cm.symbol_tag(sym["slot"], sym["symbol"]) - 1 - case.rng.randrange(255)) % 512
+            earlier = dict(sym, slot=tag >> 4, symbol=tag & 15)
+            for _ in range(2):
+                seg.pilot_words(earlier, [[(case.rng.randrange(-2048, 2048), case.rng.randrange(-2048, 2048))
+                                           for _ in range(4)] for _ in range(spacing)])
+            entry = seg.start(sym)
+            data = symbol_data(link, sym, case.rng)
+            entry["position"] = seg.pilot_words(sym, data)
+            entry["length"] = len(data)
+    return case
+
+
 def power_up():
     case = Case("power_up", 909, "Traffic after a power-up and after a second reset pair, in the run's reset order")
     link = Link(9001, interferer_db=0.0, snr_db=25.0)
@@ -946,7 +1056,8 @@ def power_up():
 
 
 def main():
-    for build in (workload, masks, errors, stalls, resets, idle, tracker, starts, power_up):
+    for build in (workload, masks, errors, stalls, resets, idle, tracker, starts, power_up, held_start,
+                  event_pairs):
         case = build()
         case.write()
         sizes = sum(f.stat().st_size for f in (CASES / case.name).rglob("*"))

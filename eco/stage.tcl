@@ -1,0 +1,43 @@
+# ECO on the frozen design's final database: the edits of eco/edits.tcl, the logic that
+# eco/transplant.py took from the synthesized patched RTL, and delay cells at the root of the
+# scan-enable tree for its hold in shift mode. Wires of the nets that change are removed, and the
+# router of flow/route_drt.tcl takes them again. CHE_ECO_START.odb in, 5_2_eco.odb out.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(CHE_ECO_START).odb 5_1_grt.sdc
+source [file join [file dirname [info script]] edits.tcl]
+source [file join [file dirname [info script]] scan_enable.tcl]
+
+log_cmd remove_fillers
+log_cmd global_route -start_incremental
+
+# Logic
+source $::env(CHE_ECO_TRANSPLANT)
+che_eco_start_hold _115816_ A {request_active$_SDFFCE_PP0P_} {u_regfile.u_clk.queue_busy_s$_DFF_P_}
+che_eco_sweep
+utl::info FLW 1040 "eco: [llength $::che_eco_removed] cells without loads removed: $::che_eco_removed"
+che_eco_scan_links
+
+# Placement of the new cells, then the scan-enable hold, timed in shift mode on the final
+# extraction, with its delay cells placed the same way
+che_eco_place
+che_eco_legalize
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $::env(CHE_ECO_START_SPEF)
+}
+log_cmd read_sdc $::env(CHE_ECO_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+che_eco_scan_enable_hold $::env(CHE_ECO_SCAN_ENABLE_CELL) $::env(CHE_ECO_SCAN_ENABLE_MARGIN) \
+  $::env(CHE_ECO_SCAN_ENABLE_MAX)
+che_eco_legalize
+
+# Guides for the changed nets, whose wires go
+log_cmd global_route -end_incremental
+set touched [che_eco_touched_nets]
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 1041 "eco: [llength $::che_eco_new_cells] cells added, [llength $touched] nets to route again."
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
