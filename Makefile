@@ -70,14 +70,16 @@ ci-flow:
 ci-checks: model-test bench function xcheck eco-xcheck own-checks-selftest
 
 # Whole sign-off on the routed design, the project's own checks, and the hand-off views with the
-# power report, read back as integration reads them. Each runs whatever the others give, and the target fails if any failed. A release
-# run gives SIGNOFF_FLAGS=--record, which writes the figures to runs/signoff.csv.
+# power report, read back as integration reads them; then the ECO's sign-off and own checks. Each
+# runs whatever the others give, and the target fails if any failed. A release run gives
+# SIGNOFF_FLAGS=--record, which writes the figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: final bumps xcheck
+signoff: final bumps xcheck eco-xcheck
 	status=0; $(SIGNOFF) run $(CONFIG) -j $(CHE_NUM_CORES) --out build/signoff/che $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) --no-print-directory own-checks || status=1; \
 		$(MAKE) --no-print-directory views power || status=1; \
-		$(MAKE) --no-print-directory views-check || status=1; exit $$status
+		$(MAKE) --no-print-directory views-check || status=1; \
+		$(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
 
 clean:
 	rm -rf build/flow build/signoff build/views build/checks

@@ -282,7 +282,9 @@ BUFx2_ASAP7_75t_L and load every output with 4 fF.
      -
 
 In ``shift`` every port has 5 ns, half the 10 ns period, against ``clk``, or against ``pclk`` for
-the APB ports, ``presetn`` and chain 15. Sign-off allows a port register 5% of the ``clk`` period
+the APB ports, ``presetn`` and chain 15. ``scan_en`` has that budget against ``clk`` at the
+``clk`` registers and clock gates and against ``pclk`` at the ``pclk`` ones, so a tester may switch
+it anywhere from the shift clock's edge to 5 ns after it. Sign-off allows a port register 5% of the ``clk`` period
 (50.9 ps) from the mean. In release 1.0 our clock-skew check finds the 326 registers of the table
 within 32.2 ps of the mean at every corner, and the sign-off finds all of its 351 port registers
 on ``clk`` within the limit.

@@ -652,18 +652,22 @@ SRAMs, whose timing views are typical only.
      - 0
      - operation
    * - ``shift``
+     - timed
      - 1
-     - 1
-     - every scan flop shifts, every clock gate is transparent, both resets come straight from their
-       ports
+     - every scan flop shifts while ``scan_en`` is 1 and captures while it is 0, every clock gate is
+       transparent, both resets come straight from their ports
 
-Each mode's constraints fix ``scan_en`` and ``test_mode`` by case analysis. ``scan_en`` feeds the
-flops of both clocks, and with the 5 ns shift budget of the test ports against either clock, its
-paths into the other clock's flops can't meet the one-core-period bound that the specification
-gives every crossing. It is static through a shift burst, so the ``shift`` mode holds it at 1 (a
-run that left it free failed those paths by 5.0 ns, run record *Second routed design and whole
-sign-off run*). The scan-enable tree (one net to every scan flop, about 14,900 loads) is then held
-to Liberty's slew and load limits only. The constraints that the flow uses for implementation
+The ``func`` mode holds ``scan_en`` and ``test_mode`` at 0 by case analysis, and the ``shift``
+mode holds ``test_mode`` at 1. In ``shift``, ``scan_en`` is timed to its 5 ns budget with a
+minimum of zero, like every other port. It feeds the flops and clock gates of both clocks, and
+each of them takes it against its own clock: the paths into ``clk`` registers against ``clk`` and
+those into ``pclk`` registers against ``pclk``. The launch of the same port against the other
+clock is cut, since it is the same transition and no crossing. ``shift`` therefore times the shift
+paths and the capture paths of test mode at 100 MHz, and the scan-enable tree (one net to every
+scan flop, about 14,900 loads) meets setup and hold as well as Liberty's slew and load limits.
+Because the budget starts at the mean clock arrival and the tree reaches registers whose clock
+comes later, its shortest paths need some delay for hold, which delay cells at the root of the
+tree give (eco/scan_enable.tcl). The constraints that the flow uses for implementation
 leave ``scan_en`` free and hold ``test_mode`` at 0 (the reason stands in the constraints file).
 Because that gives away the reset bypass of shift, the clock-tree and global-route stages repair
 hold once more under the ``shift`` constraints after the functional repair, with the functional

@@ -67,12 +67,14 @@ $(ECO_ROUTED): $(FINAL_ODB) $(ECO_TRANSPLANT) $(CHE_STAMPS)/eco.sha
 	mkdir -p $(ECO_RESULTS)
 	cp $(FINAL_ODB) $(ECO_RESULTS)/5_2_eco_start.odb
 	cp $(CHE_RESULTS)/5_1_grt.sdc $(CHE_RESULTS)/5_route.sdc $(ECO_RESULTS)
+	printf 'set ::clock_tree_built 1\nsource %s\n' $(ECO_SRC)/constraints/che_shift.sdc \
+		> $(ECO_RESULTS)/5_2_eco_start_shift.sdc
 	$(CHE_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/stage.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		CHE_ECO_START=5_2_eco_start CHE_ECO_START_SPEF=$(CHE_RESULTS)/6_final.spef \
-		CHE_ECO_TRANSPLANT=$(ECO_TRANSPLANT) CHE_ECO_SHIFT_SDC=$(ECO_SRC)/constraints/che_shift.sdc
+		CHE_ECO_TRANSPLANT=$(ECO_TRANSPLANT)
 	$(CHE_ORFS_ECO) NUM_CORES=$(CHE_DRT_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/route_drt.tcl \
 		RUN_LOG_NAME_STEM=5_5_eco_drt CHE_DRT_INPUT=5_2_eco CHE_DRT_OUTPUT=5_2_route
-	$(CHE_ORFS_ECO) do-5_3_fillcell do-5_route
+	$(CHE_ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(ECO_FINAL_ODB): $(ECO_ROUTED) $(CHE_STAMPS)/final.sha
 	$(CHE_ORFS_ECO) do-finish
@@ -80,8 +82,10 @@ $(ECO_FINAL_ODB): $(ECO_ROUTED) $(CHE_STAMPS)/final.sha
 $(ECO_FINAL_GDS): $(ECO_FINAL_ODB)
 	$(CHE_ORFS_ECO) do-gds
 
-# Sign-off of the ECO, and the project's own checks on its final netlist
+# Sign-off of the ECO, and the project's own checks on its final netlist. The scan chains are longer
+# than the stitcher's list says, so the scan-shift check traces them without it.
 eco-signoff: eco-final
 	status=0; $(SIGNOFF) run signoff/che_eco.toml -j $(CHE_NUM_CORES) --out build/signoff/che_eco $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(ECO_RESULTS) CHECK_STITCH_REPORT= \
-		CHECK_SDC=$(ECO_SRC)/constraints/che_func.sdc || status=1; exit $$status
+		CHECK_SYNTH_ODB=$(CHE_RESULTS)/1_synth.odb CHECK_SDC=$(ECO_SRC)/constraints/che_func.sdc \
+		CHECK_WORK=$(ECO_WORK)/checks || status=1; exit $$status

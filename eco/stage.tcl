@@ -1,11 +1,18 @@
 # ECO on the frozen design's final database: the edits of eco/edits.tcl, the logic that
 # eco/transplant.py took from the synthesized patched RTL, and delay cells at the root of the
-# scan-enable tree for its hold in shift mode. Wires of the nets that change are removed, and the
-# router of flow/route_drt.tcl takes them again. CHE_ECO_START.odb in, 5_2_eco.odb out.
+# scan-enable tree for its hold in shift mode. Wires of the nets that change are removed, and
+# flow/route_drt.tcl routes them again. CHE_ECO_START.odb in, 5_2_eco.odb out.
+#
+# The session times the patched shift mode alone: its constraints are the design's SDC here, and
+# the final extraction stands for the wires, read before the edits change any net.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(CHE_ECO_START).odb 5_1_grt.sdc
+load_design $::env(CHE_ECO_START).odb $::env(CHE_ECO_START)_shift.sdc
 source [file join [file dirname [info script]] edits.tcl]
 source [file join [file dirname [info script]] scan_enable.tcl]
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $::env(CHE_ECO_START_SPEF)
+}
+set_propagated_clock [all_clocks]
 
 log_cmd remove_fillers
 log_cmd global_route -start_incremental
@@ -17,15 +24,9 @@ che_eco_sweep
 utl::info FLW 1040 "eco: [llength $::che_eco_removed] cells without loads removed: $::che_eco_removed"
 che_eco_scan_links
 
-# Placement of the new cells, then the scan-enable hold, timed in shift mode on the final
-# extraction, with its delay cells placed the same way
+# Placement of the new cells, then the scan-enable hold, with its delay cells placed the same way
 che_eco_place
 che_eco_legalize
-foreach corner $::env(CORNERS) {
-  log_cmd read_spef -corner $corner $::env(CHE_ECO_START_SPEF)
-}
-log_cmd read_sdc $::env(CHE_ECO_SHIFT_SDC)
-set_propagated_clock [all_clocks]
 che_eco_scan_enable_hold $::env(CHE_ECO_SCAN_ENABLE_CELL) $::env(CHE_ECO_SCAN_ENABLE_MARGIN) \
   $::env(CHE_ECO_SCAN_ENABLE_MAX)
 che_eco_legalize

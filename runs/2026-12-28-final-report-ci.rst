@@ -32,8 +32,8 @@ repairs shift paths, and every failing path started there:
     Endpoint: u_core.h[10]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
                                     -15.35   slack (VIOLATED)
 
-In the func mode ``scan_en`` is held at 0, and in the shift mode it is timed against the 100 MHz
-shift clock, so neither path exists at the core clock in a mode that the block runs in. The worst register-to-register path of the same
+In the func mode ``scan_en`` is held at 0, and the shift constraints of this run held it at 1, so
+no mode of that sign-off timed these paths, at the core clock or at any other. The worst register-to-register path of the same
 report was +3.95 ps, sign-off's figure. ``flow/final_timing.tcl`` now reads the func constraints
 over the stage's before it writes the summary and the worst paths. On the final database of
 29e4dd3, in a session of its own and then in the final stage of 7342af0:

@@ -1,0 +1,107 @@
+ECO of the register file's crossings
+====================================
+
+Two faults of the register file's crossings and an untimed ``scan_en`` need changes to the RTL and
+the constraints of the laid-out block. The RTL, testbench and constraints of the frozen design stay
+as they are, so that ``make`` rebuilds its final database, and the changes form an ECO: a patch
+that ``make eco-src`` applies to a copy, and a stage that edits the frozen final database.
+
+The faults
+----------
+
+A waiting start was held only while the core side ran a command (``running_q`` of the command
+receiver). The APB side launches the second of two posted operations only after the first one's
+acknowledge has crossed back, so for several ``clk`` cycles between the two nothing held a start
+that waited behind a running symbol. Symbol B could then begin between a basis write and an
+initialization posted while A streamed, and either used the state before the second operation
+or had its updates overwritten by it. The APB side now keeps a register of its posted and
+in-flight operations (``queue_busy``), and the core side holds the start on that level,
+synchronized, as well as on ``running_q``.
+
+Each event (start dropped or rejected, pilot or tag error) flipped a toggle on its rising edge,
+with no acknowledge. Two flips within about two ``pclk`` periods cancel before the APB side samples
+either, so both events were lost from STATUS. Each toggle now stays put until the APB side's last
+sample, synchronized back to ``clk``, equals it, and an event that comes meanwhile sets a waiting
+bit and is sent next.
+
+``scan_en`` was held at 1 in the shift mode and at 0 in the func mode, so no signed-off mode timed
+its transition, although its budget in shift is 0 to 5 ns. The shift mode now times it against
+``clk`` at the ``clk`` registers and against ``pclk`` at the ``pclk`` ones; the launch against the
+other clock is cut.
+
+Tests
+-----
+
+The testbench gains the run ``held_start`` (four cases: a basis write and an initialization posted
+50 to 90 cycles into A, in both orders, with B waiting behind A or started after both posts; B's
+estimates bit-exact against the model, and B's basis, tracker and covariance words read back) and
+an event-pair sweep at the end of the run ``starts`` (rejected starts from idle, dropped starts
+behind a waiting one, and two earlier-tag runs, each at spacings of 1 to 6 ``clk`` cycles and 5
+phases against ``pclk``). On the frozen RTL both fail::
+
+    ERROR at 17838.8 ns: held_start/01: CTRL 0x00000003 after B's last estimate, the initialization should have run
+    ERROR at 18273.8 ns: held_start/01: basis word 4 reads its initialization value, so B's update is lost
+    ERROR at 31308.8 ns: two rejected starts 2 clk cycles apart, 2 cycles after a pclk edge: STATUS 0x00000000, bit 11 not set
+    ERROR at 46633.8 ns: two dropped starts 2 clk cycles apart, 2 cycles after a pclk edge: STATUS 0x00000001, bit 10 not set
+
+``held_start`` ends in BENCH FAIL with 229 errors (216 estimate mismatches), and ``starts`` with
+24 errors: 6 rejected, 4 dropped and 7 tag cases, all at spacings of 2 to 4 cycles. Spacings of 1,
+5 and 6 cycles lost no event on these bench clocks, whose phase the sweep moves only in whole
+``clk`` cycles. On the patched RTL both pass, and so do seeds 2 to 7 of both runs, which fail on
+the frozen RTL every time.
+
+``signoff run signoff/che_eco.toml --only lock,design,bench,mutants,coverage`` on the patched RTL
+(commit 5dd8456):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - frozen RTL (last run)
+     - patched RTL
+   * - bench runs
+     - 11 pass
+     - 12 pass (``held_start`` added), 7.4 s of simulation
+   * - coverage, lines and branches
+     - 100%, 99.71%
+     - 100%, 99.71%
+   * - mutants caught
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20 (the same survivors 22 and 100)
+   * - figures
+     - 2,052 cycles per subband, 72,397 per symbol, tracker latency 28
+     - the same
+
+The four-state reset check (``make eco-xcheck``) passes on the patched RTL in all 9 orders and
+phases.
+
+Scan enable in shift mode
+-------------------------
+
+With the patched shift constraints, OpenSTA on the clock-tree database of the rebuild (placement
+parasitics, the clock wires on M5, one session with both corners) times every path from
+``scan_en``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths from ``scan_en``
+     - hold at SS
+     - hold at FF
+     - setup at SS
+   * - into ``clk`` registers (worst: ``u_root_gates.hold_fe[0]`` SE)
+     - +148.2 ps
+     - +80.8 ps
+     - +4,482 ps
+   * - into ``pclk`` registers and clock gates (worst: ``apb_pready`` SE)
+     - +26.5 ps
+     - +13.5 ps
+     - +4,305 ps
+
+The worst hold of the whole shift mode there, capture paths of test mode included, was +53.2 ps at
+SS and +13.5 ps at FF. These are estimates before routing, not sign-off figures. The ECO stage
+times the same paths on the final extraction and adds delay cells at the root of the tree until
+the worst hold from ``scan_en`` reaches +15 ps at both corners; on these figures that would be one
+cell, for the ``pclk`` registers at FF. The first reading forgot ``::clock_tree_built``, so the
+port budget counted from the clock's source, not from the mean arrival, and showed -297 ps; the
+SDC's helper needs that flag, as the flow's own stages set it.

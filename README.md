@@ -15,6 +15,14 @@ at SS), hold is met at every corner (+6.1 ps at FF), no clock pin is over 60 ps 
 50.6 ps) and no data pin over Liberty's slew limit (worst 299.9 ps). The own checks, the hand-off
 views and their read-back pass.
 
+The frozen RTL of `rtl/`, from which these figures come, has two crossing faults in its register
+file, and its shift mode does not time `scan_en`. A waiting symbol can begin between a command and an
+initialization that were both posted while the running one streamed, and two events of one kind a
+few cycles apart can both be lost from STATUS. The ECO of `eco/` mends both and times `scan_en`
+in shift mode (section ECO below). It has been tried on the placed database of the rebuild but has
+not yet run on the final database, so the layout, the hand-off views and every sign-off figure
+here are still those of the frozen design.
+
 These figures come from the run of 29e4dd3 (runs: Last repair with clock and far-load edits), on
 which the default flow ends. Its last repair puts a repeater on the long clock wire behind the
 worst paths' launch, moves leaf clock buffers among their registers, buffers the far loads of the
@@ -103,6 +111,33 @@ The IR-drop check runs with the package's bumps as feed points: each rail's bump
 the two grids 25 um apart, as 16 um pads on M9. `scripts/bump_sources.tcl` writes them from the
 database's M9 straps into `signoff/che_bumps.toml`, which `make signoff` renews.
 
+## ECO
+
+The frozen RTL, testbench and constraints stay as they are, so that `make` rebuilds the frozen
+final database. `eco/che.patch` holds the changes, and `make eco-src` applies it to a copy in
+`build/eco/src`:
+
+| change | files |
+| --- | --- |
+| a waiting start is also held while a command or initialization is posted or on its way on the APB side (`queue_busy`, synchronized to `clk`) | `rtl/che_regfile_apb.sv`, `rtl/che_regfile_clk.sv`, `rtl/che_regfile.sv`, `rtl/che.sv` |
+| each event toggle stays put until the APB side has seen it, and an event that comes meanwhile waits and is sent next | `rtl/che_regfile_apb.sv`, `rtl/che_regfile_clk.sv`, `rtl/che_regfile.sv` |
+| shift mode times `scan_en` against `clk` and `pclk`, each at its own registers, within the 0 to 5 ns budget | `constraints/che_shift.sdc`, `constraints/che_timing.tcl` |
+| the run `held_start` and an event-pair sweep in the run `starts`, which fail on the frozen RTL and pass on the patched one | `tb/che_tb.sv`, `design.json`; their cases from `tests/gen_cases.py` |
+
+`make eco-final` synthesizes the copy as the flow does, builds the new registers' logic in the
+frozen final database gate for gate as that synthesis made it (`eco/transplant.py`), adds the start
+hold, removes the gates that the new logic replaces, links the 15 new scan flops into their
+chains, places the new cells, puts delay cells at the root of the scan-enable tree until its hold
+in shift mode meets a 15 ps margin (`eco/stage.tcl`), routes the changed nets and streams out the
+GDS in the flow variant `eco`. `make eco-signoff` runs `signoff/che_eco.toml`, which holds the
+result to the frozen final database in its `[frozen]` table, and the own checks on it.
+
+On the placed database of the rebuild (runs: ECO of the register file's crossings), the edits gave
+62 new cells and removed 16, and sign-off's equiv, crossings and structure checks passed against
+the synthesized patched RTL. The function checks on the patched RTL pass: 12 bench runs, coverage,
+and mutants with 29 of 30 and 19 of 20 caught, the same two survivors as before. The ECO has not
+yet run on the final database, so no layout, timing or sign-off figure of it exists.
+
 ## Tools
 
 The project needs the machine's sign-off command `signoff` (version 1.6d), OpenROAD with
@@ -115,8 +150,9 @@ place stands the testbench on the synthesized and routed netlists.
 ## Tests
 
 The test command is `.ci/run`, which installs the Python packages and runs `make ci`: the
-model's tests, the testbench with mutants and coverage through `signoff`, the four-state reset
-check, each own check on its bad case in `tests/cases` (among them the footprint guard of the
+model's tests, the testbench on the frozen RTL, the testbench with mutants and coverage on the
+ECO's patched RTL (`signoff/che_eco.toml`), both through `signoff`, the four-state reset check on
+both, each own check on its bad case in `tests/cases` (among them the footprint guard of the
 threshold-voltage swap stage, which must refuse a swap between drive strengths), the flow through
 placement with its checks, `signoff run --early` on the placed database, and the floorplan check
 together with its run on a wrong target. The flow's part runs beside the others (`make -j2`). Its
@@ -130,7 +166,8 @@ report in the functional mode, and a shorter CI).
 | --- | --- |
 | `doc/` | specification, interface, reference model, design review, integration notes |
 | `model/` | bit-exact reference model |
-| `rtl/` | SystemVerilog of the block |
+| `rtl/` | SystemVerilog of the block, as frozen for the layout |
+| `eco/` | the ECO: its patch of the RTL, testbench and constraints, and its scripts |
 | `tb/` | testbench, four-state reset bench, SRAM and clock-gate models |
 | `tests/` | the model's tests, the case generator and the generated cases |
 | `constraints/` | SDC by mode |
