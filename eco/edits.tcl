@@ -169,8 +169,32 @@ proc che_eco_sweep {} {
 }
 
 # Scan links. The new registers of one sibling go into its chain right after it, in name order.
-# The chain's next stop is what the sibling's output reaches through buffers (scan-hold cells) and
-# ends in a scan input or a scan output port; those loads move to the last new register.
+# The chain's next stop is what the sibling's output reaches through buffers (hold buffers and
+# scan-hold cells) that lead to scan inputs and scan outputs alone; those loads move to the last
+# new register.
+proc che_eco_scan_only {net} {
+  foreach bterm [$net getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      return 0
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {!([string match BUF* $master] || [string match HB* $master])
+        || ![che_eco_scan_only [che_eco_pin_net $inst Y]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc che_eco_chain_loads {net} {
   set links {}
   foreach bterm [$net getBTerms] {
@@ -181,9 +205,11 @@ proc che_eco_chain_loads {net} {
       continue
     }
     set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend links $iterm
-    } elseif {[string match HB* [[$inst getMaster] getName]]} {
+    } elseif {([string match BUF* $master] || [string match HB* $master])
+              && [che_eco_scan_only [che_eco_pin_net $inst Y]]} {
       lappend links $iterm
     }
   }

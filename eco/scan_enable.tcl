@@ -1,16 +1,26 @@
 # Hold of scan_en in shift mode. Its budget starts at zero against the mean clock arrival, and its
 # tree reaches registers whose clock comes later than that, so its shortest paths can come in
-# under the hold time. Delay cells go in at the root, behind the port buffer, one at a time until
-# the worst hold slack from scan_en meets the margin at every corner; every path from scan_en then
-# gets the same delay, which its 5 ns setup budget leaves room for.
+# under the hold time. Delay cells go in at the root, behind the port buffer, one at a time and each
+# between the last one and the tree, until the worst hold slack from scan_en meets the margin at
+# every corner; every path from scan_en then gets the same delay, which its 5 ns setup budget
+# leaves room for.
 
+# Worst slack from scan_en over both clocks' path groups and every corner, in ps
 proc che_eco_scan_enable_slack {side} {
-  set paths [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 1 \
-    -endpoint_path_count 1]
-  if {[llength $paths] == 0} {
+  set worst ""
+  foreach corner $::env(CORNERS) {
+    foreach path [find_timing_paths -from [get_ports scan_en] -path_delay $side -corner $corner \
+                    -group_path_count 1 -endpoint_path_count 1] {
+      set slack [expr {[$path slack] * 1e12}]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst eq ""} {
     error "che eco: no timed path from scan_en"
   }
-  return [expr {[[lindex $paths 0] slack] * 1e12}]
+  return $worst
 }
 
 proc che_eco_scan_enable_root {} {
@@ -35,7 +45,6 @@ proc che_eco_scan_enable_hold {cell margin limit} {
     }
     incr count
     set name eco_scan_enable_delay$count
-    lassign [[[lindex [$root getITerms] 0] getInst] getLocation] x y
     set driver ""
     foreach iterm [$root getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -45,9 +54,18 @@ proc che_eco_scan_enable_hold {cell margin limit} {
     lassign [$driver getLocation] x y
     log_cmd insert_buffer -buffer_cell $cell -net [$root getName] -buffer_name $name \
       -net_name ${name}_Y -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    set inst [che_eco_find $name]
+    # insert_buffer leaves the loads on the net that it was given, now driven by the new cell,
+    # and may number the cell's name.
+    set inst ""
+    foreach iterm [$root getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+    if {$inst eq "" || $inst eq $driver || [[$inst getMaster] getName] ne $cell} {
+      error "che eco: no delay cell drives [$root getName] after insert_buffer"
+    }
     lappend ::che_eco_new_cells $inst
-    set root [che_eco_pin_net $inst Y]
     lappend ::che_eco_changed_nets [$root getName] [[che_eco_pin_net $inst A] getName]
     set hold [che_eco_scan_enable_slack min]
   }
