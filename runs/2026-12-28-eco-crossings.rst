@@ -105,3 +105,56 @@ the worst hold from ``scan_en`` reaches +15 ps at both corners; on these figures
 cell, for the ``pclk`` registers at FF. The first reading forgot ``::clock_tree_built``, so the
 port budget counted from the clock's source, not from the mean arrival, and showed -297 ps; the
 SDC's helper needs that flag, as the flow's own stages set it.
+
+The ECO's edits, tried before the final database
+------------------------------------------------
+
+The frozen final database did not exist on this machine during the session: the rebuild that
+makes it had to start from synthesis and was still routing. So the edits were tried on the
+rebuild's earlier databases, whose register and gate names are those of the final one.
+
+Synthesis of the patched RTL names 15 new registers and renames the four APB samples of the event
+toggles. ``eco/transplant.py`` builds the next state of the 15 new registers and of the four
+changed toggles, 46 gates, and the start hold adds one more::
+
+    transplant: 19 registers, 46 gates
+    [INFO FLW-1040] eco: 18 cells without loads removed: _158621_ _158739_ _162712_ _162838_ _158617_
+    _158619_ _158736_ _158738_ _162709_ _162711_ _162835_ _162837_ _158618_ _158737_ _162710_ hold20838
+    _162836_ hold20660
+    [INFO FLW-1041] eco: 62 cells added, 91 nets to route again.
+
+On the placed database (``3_4_place_resized.odb``), edited with the same procedures and written
+out, sign-off's checks against the synthesized patched RTL gave, with ``-D results`` pointing at
+the trial:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - equiv
+     - pass, 6 of 6 items, 163 s (scan_en = 0, scan outputs not compared)
+   * - crossings
+     - pass, 10 of 10 items, with the two new synchronizer entries
+   * - structure
+     - pass, 6 of 6 items
+   * - gatesim
+     - pass, 24 of 24 items: the 12 runs on the synthesized patched RTL and on the edited netlist
+
+The whole stage then ran in the flow on the global-route database (``5_1_grt.odb``), with a
+placement estimate standing for the final extraction. It showed three faults of the scripts,
+mended before the commit that follows: a chain link through a hold buffer was not found, the
+worst ``scan_en`` slack was taken from the first path group instead of both groups and both
+corners, and ``insert_buffer`` leaves the loads on the net that it is given. After them the worst
+``scan_en`` hold there was 13.6 ps, below the 15 ps margin, so the stage asks for one delay
+cell; with a forced 60 ps margin it added two HB4 cells and reached 80.6 ps, with setup still at
+4,251.6 ps.
+
+Not run
+-------
+
+The ECO has not run on the frozen final database, so its detailed route, the final stage, the GDS
+and every layout and timing check of ``signoff/che_eco.toml`` are still to come, as are the
+hand-off views of the ECO. The views and figures of the README are the frozen design's. The
+[frozen] exceptions name the cells that the trial removed; the final database may hold other
+hold buffers in the replaced logic, and the list follows the first run on it.
