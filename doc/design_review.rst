@@ -153,3 +153,41 @@ Second review
      - serious
      - The APB side ends a pending command with ``cmd_done`` and ``cmd_failed`` on a core reset.
      - Bench run ``resets``.
+
+Found in the laid-out block
+---------------------------
+
+These cases were found after the layout, in the register file's crossings and the shift mode's
+constraints. The ECO of the laid-out block mends them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A start waiting behind a running symbol begins between a basis write and an initialization
+       posted while that symbol streams, so it uses the state before the second operation or loses
+       its updates to it.
+     - serious
+     - The APB side's posted and in-flight operations, synchronized to ``clk``, also hold the start
+       (ECO).
+     - Bench run ``held_start``, both orders of the two operations.
+   * - L2
+     - Two events of one kind within about two ``pclk`` periods flip their toggle twice before the
+       APB side samples it, and STATUS shows neither.
+     - serious
+     - Each event toggle waits for the APB side's acknowledge, and an event that comes meanwhile is
+       sent next (ECO).
+     - Bench run ``starts``, pairs of rejected, dropped and tag-error events 1 to 6 cycles apart.
+   * - L3
+     - No signed-off mode times the ``scan_en`` transition, although its shift budget starts at zero,
+       and the flow's report showed its hold missed by 15.35 ps at SS.
+     - serious
+     - The ``shift`` mode times ``scan_en`` against each clock at its own registers, and delay cells
+       at the root of its tree give its hold a margin (ECO).
+     - Sign-off of the ECO in both modes (``signoff/che_eco.toml``), not yet run on the final layout.

@@ -378,3 +378,13 @@ Synthesis rows are timed with ideal clocks and no wires. Area is standard cells 
      - 0
      - 0 router violations; sign-off drc clean, lvs clean
      - 21,453 (15,323 cells, 6,131 macros)
+   * - `ECO of the register file's crossings <2026-12-28-eco-crossings.rst>`_ (tried before the final database; no layout figure)
+     - 5dd8456 to 2e79624
+     - patched RTL with function checks (12 bench runs, 29 of 30 and 19 of 20 mutants); ECO edits on the rebuild's placed and global-route databases (equiv, crossings, structure and gatesim pass on the placed trial)
+     - 62 added, 18 removed (global-route trial)
+     - not run
+     - not run
+     - ``scan_en`` in shift: +13.6 (FF, estimate on the global-route trial)
+     - not run
+     - not run
+     - not run
