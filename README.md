@@ -209,6 +209,17 @@ synthesis that keeps the hierarchy.
 
 ## Known weaknesses
 
+- The frozen design, whose layout and views are the hand-off until the ECO has run on its final
+  database, can begin a waiting symbol between a posted command and initialization, can lose two
+  events of one kind from STATUS, and is not timed on `scan_en` in any signed-off mode. The ECO
+  mends all three; it was tried on the rebuild's placed and global-route databases only (runs: ECO
+  of the register file's crossings). `make signoff` builds the ECO and runs its sign-off, but the
+  hand-off views are still made from the frozen final database.
+- The event-pair sweep of the `starts` run lost events on the frozen RTL only at spacings of 2 to 4
+  cycles. At 1, 5 and 6 cycles no event was lost on the bench's clocks, whose phase it moves only
+  in whole `clk` cycles, so those spacings stand untested against the fault.
+- The ECO's own checks reuse the frozen design's synthesized database for the utilization figure
+  and trace the scan chains without the stitcher's list, whose lengths the ECO changes.
 - Setup is met by 3.9 ps at SS (run of 29e4dd3), on a path between two registers of the tree
   unit. The ungated datapath registers' tree is the builder's, and in the release run one of its
   leaf buffers sat behind a 65 ps wire, which clocked those registers about 125 ps after the
