@@ -9,7 +9,7 @@ ECO_CONFIG := signoff/che_eco.toml
 .PHONY: all model-test cases bench mutants coverage function early check-floorplan \
 	check-floorplan-selftest xcheck eco-xcheck unit-cells ci ci-flow ci-checks signoff clean
 
-all: final views eco-final
+all: final views eco-views
 
 # reference model
 model-test:

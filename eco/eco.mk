@@ -82,10 +82,27 @@ $(ECO_FINAL_ODB): $(ECO_ROUTED) $(CHE_STAMPS)/final.sha
 $(ECO_FINAL_GDS): $(ECO_FINAL_ODB)
 	$(CHE_ORFS_ECO) do-gds
 
-# Sign-off of the ECO, and the project's own checks on its final netlist. The scan chains are longer
-# than the stitcher's list says, so the scan-shift check traces them without it.
-eco-signoff: eco-final
+# The own checks, the hand-off views and the power report of the ECO's final database, by the frozen
+# design's rules pointed at the ECO's results, copy and constraints. The ECO's final files are
+# taken as they are, so that these runs never reach back into the flow's stages. The scan chains
+# are longer than the stitcher's list says, so the scan-shift check traces them without it.
+ECO_VIEWS = $(ECO_WORK)/views
+ECO_CHECKS = $(MAKE) --no-print-directory -o $(ECO_FINAL_ODB) -o $(ECO_FINAL_GDS) FLOW_VARIANT=eco \
+	CHE_RESULTS=$(ECO_RESULTS) CHE_VIEWS=$(ECO_VIEWS) CHE_CONSTRAINTS=$(ECO_SRC)/constraints \
+	POWER_VIEWS=$(ECO_VIEWS)/power CHECK_RESULTS=$(ECO_RESULTS) CHECK_STITCH_REPORT= \
+	CHECK_SYNTH_ODB=$(CHE_RESULTS)/1_synth.odb CHECK_SDC=$(ECO_SRC)/constraints/che_func.sdc \
+	CHECK_DESIGN=$(ECO_SRC)/design.json CHECK_WORK=$(ECO_WORK)/checks
+
+.PHONY: eco-views
+eco-views: $(ECO_VIEWS)/built
+
+$(ECO_VIEWS)/built: $(ECO_FINAL_GDS)
+	rm -rf $(ECO_VIEWS)
+	$(ECO_CHECKS) views power
+	touch $@
+
+# Sign-off of the ECO, its own checks, and its views read back
+eco-signoff: eco-final eco-views
 	status=0; $(SIGNOFF) run signoff/che_eco.toml -j $(CHE_NUM_CORES) --out build/signoff/che_eco $(SIGNOFF_FLAGS) || status=1; \
-		$(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(ECO_RESULTS) CHECK_STITCH_REPORT= \
-		CHECK_SYNTH_ODB=$(CHE_RESULTS)/1_synth.odb CHECK_SDC=$(ECO_SRC)/constraints/che_func.sdc \
-		CHECK_WORK=$(ECO_WORK)/checks || status=1; exit $$status
+		$(ECO_CHECKS) own-checks || status=1; \
+		$(ECO_CHECKS) views-check || status=1; exit $$status

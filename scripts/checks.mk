@@ -8,6 +8,7 @@ CHECK_SPEF ?= $(CHECK_RESULTS)/6_final.spef
 CHECK_SYNTH_ODB ?= $(CHECK_RESULTS)/1_synth.odb
 CHECK_STITCH_REPORT ?= $(subst /results/,/reports/,$(CHECK_RESULTS))/scan_chains.txt
 CHECK_SDC ?= constraints/che_func.sdc
+CHECK_DESIGN ?= design.json
 CHECK_WORK ?= build/checks
 CHECK_THREADS ?= 4
 CHECK_CORNERS ?= SS FF TT
@@ -68,7 +69,8 @@ check-clock-skew:
 # hand-off report from the same activity, which it reuses while the netlist and bench are unchanged.
 POWER_VIEWS ?= build/views/power
 idle_power = CHECK_LIBS_TT="$(call check_libs,TT)" CHECK_LIBS_SS="$(call check_libs,SS)" CHECK_LEFS="$(CHECK_LEFS)" \
-	CHECK_SDC=$(CHECK_SDC) python3 scripts/idle_power.py --work $(CHECK_WORK)/idle_power --netlist $(CHECK_NETLIST) \
+	CHECK_SDC=$(CHECK_SDC) python3 scripts/idle_power.py --design $(CHECK_DESIGN) --work $(CHECK_WORK)/idle_power \
+	--netlist $(CHECK_NETLIST) \
 	--spef $(CHECK_SPEF) --models $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) --threads $(CHECK_THREADS)
 
 .PHONY: power

@@ -129,8 +129,10 @@ frozen final database gate for gate as that synthesis made it (`eco/transplant.p
 hold, removes the gates that the new logic replaces, links the 15 new scan flops into their
 chains, places the new cells, puts delay cells at the root of the scan-enable tree until its hold
 in shift mode meets a 15 ps margin (`eco/stage.tcl`), routes the changed nets and streams out the
-GDS in the flow variant `eco`. `make eco-signoff` runs `signoff/che_eco.toml`, which holds the
-result to the frozen final database in its `[frozen]` table, and the own checks on it.
+GDS in the flow variant `eco`. `make eco-views` writes its hand-off views and power report into
+`build/eco/views`, by the frozen design's rules. `make eco-signoff` runs `signoff/che_eco.toml`,
+which holds the result to the frozen final database in its `[frozen]` table, the own checks on it
+and the views' read-back.
 
 On the placed database of the rebuild (runs: ECO of the register file's crossings), the edits gave
 62 new cells and removed 16, and sign-off's equiv, crossings and structure checks passed against
@@ -213,8 +215,8 @@ synthesis that keeps the hierarchy.
   database, can begin a waiting symbol between a posted command and initialization, can lose two
   events of one kind from STATUS, and is not timed on `scan_en` in any signed-off mode. The ECO
   mends all three; it was tried on the rebuild's placed and global-route databases only (runs: ECO
-  of the register file's crossings). `make signoff` builds the ECO and runs its sign-off, but the
-  hand-off views are still made from the frozen final database.
+  of the register file's crossings). `make signoff` builds the ECO, its views and its sign-off, but
+  none of that has run yet.
 - The event-pair sweep of the `starts` run lost events on the frozen RTL only at spacings of 2 to 4
   cycles. At 1, 5 and 6 cycles no event was lost on the bench's clocks, whose phase it moves only
   in whole `clk` cycles, so those spacings stand untested against the fault.
