@@ -158,3 +158,12 @@ and every layout and timing check of ``signoff/che_eco.toml`` are still to come,
 hand-off views of the ECO. The views and figures of the README are the frozen design's. The
 [frozen] exceptions name the cells that the trial removed; the final database may hold other
 hold buffers in the replaced logic, and the list follows the first run on it.
+
+CI and make
+-----------
+
+CI on a clean clone of 0d70f74 with an empty HOME passed in 33 min 40 s. The detailed router of the
+rebuild ran on 10 threads beside it, so the time is no measure of CI alone; the frozen bench, the
+ECO's function checks and its four-state check passed, as did the flow through placement and its
+checks. ``make eco-synth`` then wrote a netlist equal to that of the trial synthesis but for the
+source paths in its attributes, and ``eco/transplant.py`` the same edits from it.
