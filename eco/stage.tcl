@@ -41,4 +41,12 @@ foreach net $touched {
   }
 }
 utl::info FLW 1041 "eco: [llength $::che_eco_new_cells] cells added, [llength $touched] nets to route again."
+
+# The router may find no access to a pin beside the wires that it keeps (DRT-1231, which stopped
+# the route of the frozen design's last repair). CHE_ECO_ALL_WIRES=1 then removes every signal
+# wire, and the design is routed again from its guides, as that repair's route was.
+if {$::env(CHE_ECO_ALL_WIRES)} {
+  source $::env(CHE_FLOW)/route_edits.tcl
+  utl::info FLW 1045 "eco: wires of all [che_remove_wires $::che_eco_block] routed nets removed."
+}
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
