@@ -716,9 +716,13 @@ Crossings
 ~~~~~~~~~
 
 Every signal between the two clocks either goes through a two-stage synchronizer or is data that
-its receiver takes only after a synchronized request. Reset states, ``CTRL.enable`` and the status
-levels cross as levels. Configuration, indirect commands, events and counter snapshots cross as
-toggles with the data held still until the receiver has seen the toggle. Each crossing path is
+its receiver takes only after a synchronized request. Reset states, ``CTRL.enable``, the status
+levels and the APB side's level of posted and in-flight operations, which holds a waiting start,
+cross as levels. Configuration, indirect commands, events and counter snapshots cross as toggles
+with the data held still until the receiver has seen the toggle, which the receiver's
+acknowledge tells the sender. An event that comes before the last one of its kind has been
+acknowledged waits and is sent next, so events of one kind can merge but are never lost. Each
+crossing path is
 bounded to one core period (1017.25 ps) with the clock latency left out, and has no hold check,
 since the two clocks have no phase relation.
 

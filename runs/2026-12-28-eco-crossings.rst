@@ -162,7 +162,8 @@ hold buffers in the replaced logic, and the list follows the first run on it.
 CI and make
 -----------
 
-CI on a clean clone of 0d70f74 with an empty HOME passed in 33 min 40 s. The detailed router of the
+CI on a clean clone with an empty HOME passed on 0d70f74 in 33 min 40 s and on 5b9bd8c in 36 min
+50 s. The detailed router of the
 rebuild ran on 10 threads beside it, so the time is no measure of CI alone; the frozen bench, the
 ECO's function checks and its four-state check passed, as did the flow through placement and its
 checks. ``make eco-synth`` then wrote a netlist equal to that of the trial synthesis but for the

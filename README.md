@@ -161,8 +161,9 @@ together with its run on a wrong target. The flow's part runs beside the others 
 stock stages run one at a time, and the checks of the placed database side by side. On a clean
 clone with an empty HOME it took 19 min 36 s on a0aa50c and 20 min 16 s on 802e22d (runs: Final
 report in the functional mode, and a shorter CI). With the ECO's checks it passed on 0d70f74 in
-33 min 40 s, on a machine whose other cores ran the detailed router of a rebuild, so that figure is
-not the time of CI alone (runs: ECO of the register file's crossings).
+33 min 40 s and on 5b9bd8c in 36 min 50 s, on a machine whose other cores ran the detailed router of
+a rebuild, so these figures are not the time of CI alone (runs: ECO of the register file's
+crossings).
 
 ## Layout of the repository
 
