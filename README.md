@@ -135,8 +135,10 @@ which holds the result to the frozen final database in its `[frozen]` table, the
 and the views' read-back.
 
 On the placed database of the rebuild (runs: ECO of the register file's crossings), the edits gave
-62 new cells and removed 16, and sign-off's equiv, crossings and structure checks passed against
-the synthesized patched RTL. The function checks on the patched RTL pass: 12 bench runs, coverage,
+62 new cells and removed 16, and sign-off's equiv, crossings, structure and gatesim checks passed
+against the synthesized patched RTL. On the global-route database the whole stage ran, added 62
+cells, removed 18 and left 91 nets to route again; its estimate of the worst `scan_en` hold was
+13.6 ps at FF, so the margin asks for one delay cell there. The function checks on the patched RTL pass: 12 bench runs, coverage,
 and mutants with 29 of 30 and 19 of 20 caught, the same two survivors as before. The ECO has not
 yet run on the final database, so no layout, timing or sign-off figure of it exists.
 
