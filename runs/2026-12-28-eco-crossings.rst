@@ -150,6 +150,26 @@ corners, and ``insert_buffer`` leaves the loads on the net that it is given. Aft
 cell; with a forced 60 ps margin it added two HB4 cells and reached 80.6 ps, with setup still at
 4,251.6 ps.
 
+Constraint checks of the patched shift mode
+--------------------------------------------
+
+``signoff run signoff/che_eco.toml --early`` on the trial's edited global-route database
+(``5_2_eco.odb`` of the flow variant ``ecotrial``) passed lock, placement, sdc and exceptions, and
+failed constrained on one item::
+
+    FAIL  constrained  18 of 19 items passed, 140 s
+            fail crossings/shift: clk to pclk: no bound on the paths to _180885_/SE, _180890_/SE and 663 more;
+            pclk to clk: no bound on the paths to _180821_/SE, _180822_/SE and 14443 more
+            note: bound a crossing with set_max_delay -ignore_clock_latency; false paths and clock groups
+            without -allow_paths override it
+
+These are the launches of ``scan_en`` against the other clock, which the shift constraints cut.
+With a ``set_max_delay 10000 -ignore_clock_latency`` on them instead, constrained passed and sdc
+failed (``fail limits/shift: set_max_delay: 10 (at most 1.01725)``). A bound of one core period
+can't hold a 5 ns input delay, so no constraint meets both the port budget and the crossing bound
+that the limits give. The false paths stay, each register being timed against its own clock, and
+the item stands in ``signoff/pending`` with these figures.
+
 Not run
 -------
 
