@@ -222,6 +222,12 @@ synthesis that keeps the hierarchy.
   mends all three; it was tried on the rebuild's placed and global-route databases only (runs: ECO
   of the register file's crossings). `make signoff` builds the ECO, its views and its sign-off, but
   none of that has run yet.
+- The patched shift constraints cut the launch of `scan_en` against the other clock, since each
+  register takes it against its own clock. Sign-off's constrained check reads those launches (665
+  `pclk` and 14,445 `clk` endpoints) as crossings without a bound, and the limits allow no bound
+  above one core period, which a 5 ns input budget can't meet; a 10 ns bound failed the sdc check.
+  The item stands in `signoff/pending` (runs: ECO of the register file's crossings, section
+  Constraint checks of the patched shift mode).
 - The event-pair sweep of the `starts` run lost events on the frozen RTL only at spacings of 2 to 4
   cycles. At 1, 5 and 6 cycles no event was lost on the bench's clocks, whose phase it moves only
   in whole `clk` cycles, so those spacings stand untested against the fault.
