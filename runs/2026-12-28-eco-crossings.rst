@@ -170,6 +170,22 @@ can't hold a 5 ns input delay, so no constraint meets both the port budget and t
 that the limits give. The false paths stay, each register being timed against its own clock, and
 the item stands in ``signoff/pending`` with these figures.
 
+The rebuild on this machine
+---------------------------
+
+The machine had no build folder, so ``make final`` started from synthesis at 18:31 on 73a16c2, on
+8 threads with the detailed router on 10. Every stage up to the route repair repeated the run of
+29e4dd3 and the earlier rebuild: the first detailed route went 35,626, 5,702, 4,061 and on to 0
+violations with 1,208,783 vias, and the repair on its extraction began from the same figures::
+
+    [INFO FLW-0951] route_extracted: slow setup worst    -101.9 ps  TNS      -9153.4 ps
+    [INFO FLW-0951] route_extracted: fast hold  worst      -3.4 ps  TNS         -3.4 ps
+    [INFO FLW-0951] route_extracted: cells 106966 (buffers 14218, clock buffers 2054, SLVT 8.5%), utilization 51.6%
+
+The first route took about 2 h 40 min against 1 h 34 min before, since the trials and two CI runs
+above shared the machine with it, under ``choom -n 1000`` so that the kernel would end them first.
+The second detailed route was still running when this record was written.
+
 Not run
 -------
 
