@@ -22,8 +22,9 @@ ECO_REGISTERS = 'u_regfile.queue_busy$$*' 'u_regfile.u_clk.queue_busy_s$$*' 'u_r
 	'u_regfile.u_clk.g_event[[]*[]].u_sync_event_seen.q$$*' 'u_regfile.u_apb.g_event[[]*[]].u_sync_event.d$$*'
 ECO_RENAMED = $(foreach bit,0 1 2 3,'u_regfile.u_apb.event_seen_q[$(bit)]$$_DFF_P_=u_regfile.u_clk.g_event[$(bit)].u_sync_event_seen.d$$_DFF_P_')
 
-# 1 routes the whole design again from its guides instead of the changed nets alone (eco/stage.tcl)
-export CHE_ECO_ALL_WIRES ?= 0
+# The whole design is routed again from its guides (eco/stage.tcl), since a route of the changed
+# nets alone stopped on DRT-1231 at an untouched register of the final database; 0 tries that route
+export CHE_ECO_ALL_WIRES ?= 1
 
 # Scan-enable delay cells: the cell, the hold margin in ps and the most cells allowed
 export CHE_ECO_SCAN_ENABLE_CELL = HB4xp67_ASAP7_75t_L
