@@ -71,9 +71,8 @@ First review
      - Timer registers on the ungated trunk clock about 250 ps ahead of gated port registers.
      - serious
      - Every root branch behind the same gate cell, the always-on logic too, equal depth.
-     - Sign-off's clock check on the routed design (not yet run on a routed design). The own clock
-       check reports the port registers after the tree; on the first tree they lay within 16.6 ps
-       of the mean at every corner.
+     - Sign-off's clock check on the routed design, which passes on the frozen design and the ECO
+       (port registers within 39.3 and 39.4 ps of the mean at SS).
    * - R9
      - In idle the SRAM gate is closed, so a tap load or covariance read never reaches the macro.
      - serious
@@ -190,4 +189,5 @@ constraints. The ECO of the laid-out block mends them.
      - serious
      - The ``shift`` mode times ``scan_en`` against each clock at its own registers, and delay cells
        at the root of its tree give its hold a margin (ECO).
-     - Sign-off of the ECO in both modes (``signoff/che_eco.toml``), not yet run on the final layout.
+     - Sign-off of the ECO in both modes (``signoff/che_eco.toml``): ``scan_en`` hold +100.2 ps at
+       FF in shift. The cut launches against the other clock stand open in the pending list.

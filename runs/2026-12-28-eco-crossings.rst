@@ -184,16 +184,13 @@ violations with 1,208,783 vias, and the repair on its extraction began from the 
 
 The first route took about 2 h 40 min against 1 h 34 min before, since the trials and two CI runs
 above shared the machine with it, under ``choom -n 1000`` so that the kernel would end them first.
-The second detailed route was still running when this record was written.
+The second detailed route was still running at the end of this session.
 
 Not run
 -------
 
-The ECO has not run on the frozen final database, so its detailed route, the final stage, the GDS
-and every layout and timing check of ``signoff/che_eco.toml`` are still to come, as are the
-hand-off views of the ECO. The views and figures of the README are the frozen design's. The
-[frozen] exceptions name the cells that the trial removed; the final database may hold other
-hold buffers in the replaced logic, and the list follows the first run on it.
+The ECO did not run on the frozen final database in this session. It ran there next (runs: ECO
+on the final database).
 
 CI and make
 -----------

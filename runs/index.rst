@@ -388,3 +388,13 @@ Synthesis rows are timed with ideal clocks and no wires. Area is standard cells 
      - not run
      - not run
      - not run
+   * - `ECO on the final database <2026-12-29-eco-final.rst>`_ (SIGNOFF OPEN, open: rtl, electrical, constrained; func mode, SS, from sign-off)
+     - b37d9d4; the run with ``--record`` with the exceptions and pending rows of this record
+     - GDS; whole sign-off run, own checks, views with read-back; route of the changed nets stopped on DRT-1231, whole route again from the guides
+     - 107,369
+     - +5.6
+     - 0
+     - +4.9 (FF, met in every mode and corner); ``scan_en`` in shift +100.2 (FF)
+     - 0
+     - 0 router violations after iteration 8; sign-off drc clean, lvs clean; 1 pin over the slew limit at SS
+     - 21,461 (15,331 cells, 6,131 macros)

@@ -122,5 +122,5 @@ load_ff = 4
 [frozen]
 start = "build/flow/results/asap7/che/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_*", "FILLER_*", "u_regfile.queue_busy*", "u_regfile.u_clk.queue_busy_s*", "u_regfile.u_clk.u_sync_queue_busy.*", "u_regfile.u_clk.event_waiting_q*", "u_regfile.u_clk.g_event*", "u_regfile.u_apb.event_seen_q*", "_158617_", "_158618_", "_158619_", "_158621_", "_158736_", "_158737_", "_158738_", "_158739_", "_162709_", "_162710_", "_162711_", "_162712_", "_162835_", "_162836_", "_162837_", "_162838_", "hold20660", "hold20838"]
-reason = "ECO of the register file's crossings and of the scan-enable hold: new registers and gates, delay cells at the scan-enable root, the event acknowledges renamed by synthesis of the patched RTL, the next-state gates and hold buffers of the event toggles that the new logic replaced, and the fill, which is removed for the placement of the new cells and placed again"
+except = ["u_regfile.queue_busy*", "u_regfile.u_clk.queue_busy_s*", "u_regfile.u_clk.u_sync_queue_busy.*", "u_regfile.u_clk.event_waiting_q*", "u_regfile.u_clk.g_event*", "u_regfile.u_apb.event_seen_q*", "_158617_", "_158618_", "_158619_", "_158621_", "_158736_", "_158737_", "_158738_", "_158739_", "_162709_", "_162710_", "_162711_", "_162712_", "_162835_", "_162836_", "_162837_", "_162838_", "hold20660", "hold20838"]
+reason = "ECO of the register file's crossings and of the scan-enable hold: new registers and gates, the event acknowledges renamed by synthesis of the patched RTL, and the next-state gates and hold buffers of the event toggles that the new logic replaced"

@@ -7,24 +7,25 @@ least-squares estimates of up to four serving ports to every subcarrier with 4-t
 It is one flat block on the ASAP7 kit at 983.04 MHz with six SRAM macros, an APB register file
 on its own 200 MHz clock, and full scan.
 
-![che as routed in the run of 29e4dd3](doc/layout.png)
+![che after the ECO, final database with fill](doc/layout.png)
 
-The block is **not signed off**: the whole sign-off run gives **SIGNOFF OPEN**, with 27 checks
-passed and only the rtl check open, on its `tool:` row in `signoff/pending`. Setup is met (+3.9 ps
-at SS), hold is met at every corner (+6.1 ps at FF), no clock pin is over 60 ps at TT (worst
-50.6 ps) and no data pin over Liberty's slew limit (worst 299.9 ps). The own checks, the hand-off
-views and their read-back pass.
+The block is **not signed off**. The hand-off is the frozen layout with the ECO of `eco/` (section
+ECO), and its whole sign-off run gives **SIGNOFF OPEN** with three items open in
+`signoff/pending`: the rtl check (a `tool:` row), one data pin 0.6 ps over the slew limit at SS,
+and the shift mode's cut launches of `scan_en` against the other clock, which the limits allow no
+bound that would hold the 5 ns input budget. Setup is met (+5.6 ps at SS), hold is met at every
+corner (+4.9 ps at FF), `scan_en` is timed in shift (hold +100.2 ps at FF), and no clock pin is
+over 60 ps at TT (worst 49.8 ps). The own checks, the hand-off views in `build/eco/views` and
+their read-back pass (runs: ECO on the final database).
 
-The frozen RTL of `rtl/`, from which these figures come, has two crossing faults in its register
-file, and its shift mode does not time `scan_en`. A waiting symbol can begin between a command and an
-initialization that were both posted while the running one streamed, and two events of one kind a
-few cycles apart can both be lost from STATUS. The ECO of `eco/` mends both and times `scan_en`
-in shift mode (section ECO below). It has been tried on the placed database of the rebuild but has
-not yet run on the final database, so the layout, the hand-off views and every sign-off figure
-here are still those of the frozen design.
+The ECO mends two crossing faults of the frozen RTL's register file and times `scan_en` in shift
+mode. In the frozen design a waiting symbol can begin between a command and an initialization that
+were both posted while the running one streamed, and two events of one kind a few cycles apart
+can both be lost from STATUS. The frozen RTL of `rtl/` stays as it is, so that `make` rebuilds the
+frozen final database, and its own sign-off gives SIGNOFF OPEN with only the rtl check open.
 
-These figures come from the run of 29e4dd3 (runs: Last repair with clock and far-load edits), on
-which the default flow ends. Its last repair puts a repeater on the long clock wire behind the
+The frozen design's figures come from the run of 29e4dd3 (runs: Last repair with clock and far-load
+edits), on which the default flow ends. Its last repair puts a repeater on the long clock wire behind the
 worst paths' launch, moves leaf clock buffers among their registers, buffers the far loads of the
 nets still over the slew limit, times each round on estimates of the changed nets, and routes the
 design again from its guides. That run started from the swapped second route of 2a9037e, so a
@@ -33,62 +34,66 @@ clean clone). It wrote the same final database and gave SIGNOFF OPEN with 26 che
 rtl open (the lock check has nothing to compare in a clone's folder), with the same sign-off
 figures but the simulator's wall time. The final stage ran again at 7342af0, whose final report
 now times the func mode, and wrote the same final database; `make signoff` in the repository at
-a0aa50c then gave the verdict above, the lock check among the passed ones (runs: Final report in the
+a0aa50c then gave SIGNOFF OPEN with 27 checks passed, the lock check among them, and only rtl
+open (runs: Final report in the
 functional mode, and a shorter CI).
 
 Release 1.0 is b4cb828: from a fresh clone with an empty `build/`, `make signoff
 SIGNOFF_FLAGS=--record` rebuilt every stage to GDS, ran the whole `signoff run`, the own checks,
 the hand-off views with the power report and the views read-back (runs: Release 1.0). Its
 sign-off run gave SIGNOFF FAIL, with rtl, slack, clocks and electrical open.
-The table gives each target against the release and the two last runs.
+The table gives each target against the release, the frozen design and the ECO.
 
-| target | specification | release 1.0 (b4cb828) | last repair timed on estimates (febf74c) | last repair with clock and far-load edits (29e4dd3; default flow; equal in the rebuild from a clean clone and after the final stage of 7342af0) | check |
+| target | specification | release 1.0 (b4cb828) | last repair with clock and far-load edits (29e4dd3; default flow; equal in the rebuild from a clean clone and after the final stage of 7342af0) | ECO of the register file's crossings on the rebuilt frozen final database (run of b37d9d4; hand-off) | check |
 | --- | --- | --- | --- | --- | --- |
 | lanes | 3 to 6 | 3 | 3 | 3 | bench workload |
 | cycles per subband, scaled to 4 lanes | at most 2,400 | 1,539 (2,052 at 3 lanes) | 1,539 (2,052 at 3 lanes) | 1,539 (2,052 at 3 lanes) | signoff goals |
 | cycles per 273-PRB symbol, scaled to 4 lanes | at most 84,000 | 54,298 (72,397 at 3 lanes) | 54,298 (72,397 at 3 lanes) | 54,298 (72,397 at 3 lanes) | signoff goals |
 | tracker update latency | at most 32 cycles | 28 | 28 | 28 | signoff goals |
-| cells | about 100,000 synthesized at 3 lanes (corrected from 48,000 placed, specification, section Size) | 99,448 synthesized, 106,966 routed | 99,442 synthesized, 107,320 routed | 99,442 synthesized, 107,324 routed | signoff size |
+| cells | about 100,000 synthesized at 3 lanes (corrected from 48,000 placed, specification, section Size) | 99,448 synthesized, 106,966 routed | 99,442 synthesized, 107,324 routed | 100,341 synthesized (patched RTL), 107,369 routed | signoff size |
 | die area | at most 43,560 um² (outline of the RTL freeze) | 43,559 um² (261.90 x 166.32 um) | 43,559 um² | 43,559 um² | signoff goals |
-| setup WNS, func mode, SS | met | -101.9 ps, 418 endpoints, TNS -9.2 ns | -9.3 ps, 20 endpoints, TNS -0.11 ns | met: +3.9 ps | signoff slack |
-| hold WNS, every mode and corner | met | -3.4 ps at FF on 1 scan input (func and shift) | met: +8.0 ps at FF, +14.0 ps at TT, +24.3 ps at SS (func and shift) | met: +6.1 ps at FF, +14.2 ps at TT, +24.6 ps at SS (func and shift) | signoff slack |
-| setup, shift mode | met | met | met | met | signoff slack |
-| port registers from the mean clock arrival | 5% of the period | within 50.9 ps at every corner | within 39.0 ps at SS, 29.1 at TT, 23.7 at FF | within 39.3 ps at SS, 29.4 at TT, 24.1 at FF | signoff clocks |
-| clock-pin slew at TT | at most 60 ps | 93.6 ps, 91 of 14,875 pins over | 109.5 ps, 24 of 14,875 pins over | met: 50.6 ps, 0 of 14,875 pins over | signoff clocks |
-| data slew | Liberty's 320 ps | 335.8 ps at SS, 3 pins over | 374.8 ps at SS, 13 pins over (5 at TT and at FF) | met: 299.9 ps at SS, 0 pins over | signoff electrical |
-| SRAM clocks ahead of their registers | about 60 ps (own check: 30 to 90 at each corner) | SS 34.9 to 76.6 ps, TT 33.0 to 54.3, FF 30.5 to 45.6 (pass) | SS 35.1 to 74.8 ps, TT 34.6 to 52.4, FF 31.9 to 40.1 (pass) | SS 35.0 to 74.0 ps, TT 34.4 to 51.7, FF 32.2 to 39.4 (pass) | own clock_skew |
-| clock insertion delay, skew at SS | about 410 ps mean, 25 ps between registers that exchange data (specification, section Clock tree) | 405.5 to 549.7 ps, mean 458.9, skew 144.2 ps | 403.9 to 516.4 ps, mean 448.7, skew 112.5 ps | 403.4 to 520.5 ps, mean 448.2, skew 117.1 ps | own clock_skew |
-| utilization of the synthesized netlist | 46% | 46.04%; 51.33% placed | 46.04%; 51.41% placed | 46.04%; 51.41% placed | own utilization |
-| SLVT share | at most 35% | 8.46% | 10.74% | 10.73% | own slvt_share |
+| setup WNS, func mode, SS | met | -101.9 ps, 418 endpoints, TNS -9.2 ns | met: +3.9 ps | met: +5.6 ps | signoff slack |
+| hold WNS, every mode and corner | met | -3.4 ps at FF on 1 scan input (func and shift) | met: +6.1 ps at FF, +14.2 ps at TT, +24.6 ps at SS (func and shift) | met: +4.9 ps at FF, +14.1 ps at TT, +24.4 ps at SS (func and shift); `scan_en` in shift +100.2 ps at FF, +201.6 ps at SS | signoff slack |
+| setup, shift mode | met | met | met | met, `scan_en` timed (+4,138 ps at SS) | signoff slack |
+| port registers from the mean clock arrival | 5% of the period | within 50.9 ps at every corner | within 39.3 ps at SS, 29.4 at TT, 24.1 at FF | within 39.4 ps at SS, 29.4 at TT, 24.1 at FF | signoff clocks |
+| clock-pin slew at TT | at most 60 ps | 93.6 ps, 91 of 14,875 pins over | met: 50.6 ps, 0 of 14,875 pins over | met: 49.8 ps, 0 of 14,890 pins over | signoff clocks |
+| data slew | Liberty's 320 ps | 335.8 ps at SS, 3 pins over | met: 299.9 ps at SS, 0 pins over | 320.6 ps at SS, 1 pin over (pending row); 296.8 ps at TT, 294.1 ps at FF | signoff electrical |
+| SRAM clocks ahead of their registers | about 60 ps (own check: 30 to 90 at each corner) | SS 34.9 to 76.6 ps, TT 33.0 to 54.3, FF 30.5 to 45.6 (pass) | SS 35.0 to 74.0 ps, TT 34.4 to 51.7, FF 32.2 to 39.4 (pass) | SS 35.7 to 73.9 ps, TT 35.0 to 51.6, FF 32.6 to 39.6 (pass) | own clock_skew |
+| clock insertion delay, skew at SS | about 410 ps mean, 25 ps between registers that exchange data (specification, section Clock tree) | 405.5 to 549.7 ps, mean 458.9, skew 144.2 ps | 403.4 to 520.5 ps, mean 448.2, skew 117.1 ps | 404.0 to 522.2 ps, mean 448.9, skew 118.2 ps | own clock_skew |
+| utilization of the synthesized netlist | 46% | 46.04%; 51.33% placed | 46.04%; 51.41% placed | 46.04%; 51.43% placed | own utilization |
+| SLVT share | at most 35% | 8.46% | 10.73% | 10.73% | own slvt_share |
 | global route overflow | none | 0 | 0 (incremental global route of the changed nets) | 0 (incremental global route of the changed nets) | flow |
-| detailed routing | clean | 0 violations after iteration 4 | 0 violations after the route from the guides | 0 violations after the route from the guides | signoff routing |
+| detailed routing | clean | 0 violations after iteration 4 | 0 violations after the route from the guides | 0 violations after iteration 8 of the route from the guides | signoff routing |
 | DRC on the GDS | clean | clean | clean | clean | signoff drc |
 | LVS | clean | clean | clean | clean | signoff lvs |
 | static IR drop | at most 3% per rail | 2.04% (VSS, 14.3 mV at the tracker memory); VDD 1.34% | 2.04% (VSS); VDD 1.34% | 2.04% (VSS); VDD 1.34% | signoff ir |
-| power, workload at TT | recorded | 49.5 mW | 49.71 mW | 49.70 mW | signoff power |
-| idle ratio of standard-cell power | at most 15% | 3.74% at TT (12.77% at SS) | 3.39% at TT (11.84% at SS) | 3.38% at TT (11.83% at SS) | own idle_power and `make power` |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20; 29 of 30 and 19 of 20 with the bench of 7ba1d1a (CI of 4b61f25) | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | signoff mutants |
+| power, workload at TT | recorded | 49.5 mW | 49.70 mW | 49.72 mW | signoff power |
+| idle ratio of standard-cell power | at most 15% | 3.74% at TT (12.77% at SS) | 3.38% at TT (11.83% at SS) | 3.46% at TT (11.90% at SS) | own idle_power and `make power` |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20; 29 of 30 and 19 of 20 with the bench of 7ba1d1a (CI of 4b61f25) | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 (patched RTL) | signoff mutants |
 | coverage, lines and branches | 90% | 100%, 99.71% | 100%, 99.71% | 100%, 99.71% | signoff coverage |
-| gate simulation, every run from random starts | pass | 22 of 22 on the synthesized and routed netlists | 22 of 22 | 22 of 22 | signoff gatesim |
-| equivalence, structure, crossings, size, macros, placement, grid, sdc, constrained, exceptions, corners, parasitics | pass | pass | pass | pass | signoff |
-| netlist against the RTL (rtl check) | pass | fail: 5,886 of 14,784 registers, 117 macro inputs | fail: 6,442 of 14,772 registers, 129 macro inputs (a `tool:` row) | fail: 6,445 of 14,772 registers, 129 macro inputs (a `tool:` row) | signoff rtl |
-| scan shift through every chain | pass | 16 chains, 14,875 flops, lengths 650 to 949 | 16 chains, 14,875 flops, lengths 650 to 949 | 16 chains, 14,875 flops, lengths 650 to 949 | own scan_shift |
-| four-state reset check | no unknown control output | pass | pass | pass | make xcheck |
-| hand-off views read back | pass | pass (LEF and GDS, netlist with SPEF and both modes' SDC in OpenSTA, both Liberty models, power report) | pass (the same read-back) | pass (the same read-back) | make views-check |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (open: rtl, slack, clocks, electrical) | SIGNOFF OPEN (open: rtl, slack, clocks, electrical; lock not applicable in the run's folder) | SIGNOFF OPEN (26 passed; open: rtl; lock not applicable in the run's folder; 27 passed with lock in the repository at a0aa50c); the first run, before three stale rows were removed, gave SIGNOFF FAIL on them | signoff |
+| gate simulation, every run from random starts | pass | 22 of 22 on the synthesized and routed netlists | 22 of 22 | 24 of 24 (12 runs on the synthesized patched RTL and the routed netlist) | signoff gatesim |
+| equivalence, structure, crossings, size, macros, placement, grid, sdc, constrained, exceptions, corners, parasitics | pass | pass | pass | pass, but constrained: the cut launches of `scan_en` against the other clock in shift (pending row); frozen against the final database of 29e4dd3 passes | signoff |
+| netlist against the RTL (rtl check) | pass | fail: 5,886 of 14,784 registers, 117 macro inputs | fail: 6,445 of 14,772 registers, 129 macro inputs (a `tool:` row) | fail: 6,447 of 14,786 registers, 129 macro inputs (a `tool:` row) | signoff rtl |
+| scan shift through every chain | pass | 16 chains, 14,875 flops, lengths 650 to 949 | 16 chains, 14,875 flops, lengths 650 to 949 | 16 chains, 14,890 flops, lengths 651 to 962 | own scan_shift |
+| four-state reset check | no unknown control output | pass | pass | pass (`make eco-xcheck`) | make xcheck |
+| hand-off views read back | pass | pass (LEF and GDS, netlist with SPEF and both modes' SDC in OpenSTA, both Liberty models, power report) | pass (the same read-back) | pass (the same read-back of `build/eco/views`) | make views-check |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (open: rtl, slack, clocks, electrical) | SIGNOFF OPEN (26 passed; open: rtl; lock not applicable in the run's folder; 27 passed with lock in the repository at a0aa50c); the first run, before three stale rows were removed, gave SIGNOFF FAIL on them | SIGNOFF OPEN (26 passed; open: rtl, electrical, constrained); the first run, with two stale exceptions and no recorded figures, gave SIGNOFF FAIL on frozen and record as well | signoff |
 
 Closed: the specification with its corrected size, the bit-exact reference model, the RTL at full
 size, the testbench with its figures within the goals, mutants and coverage (in CI), constraints by
 mode, the flow to GDS with its checks, the die area, the router's convergence, DRC and LVS, setup
 and hold in both modes at every corner, the clock-pin slew and Liberty's slew and capacitance
-limits (run of 29e4dd3), the power grid within its IR limit, the port-register window, the SRAM
+limits (run of 29e4dd3; the ECO keeps all but one pin's slew), `scan_en` timed in shift (ECO), the
+ECO's crossing mends with their tests, the power grid within its IR limit, the port-register window, the SRAM
 clock leads, the idle power ratio, the whole sign-off run on the routed design, and the hand-off
 views with the power report and their read-back.
 
-Open: the rtl check, which cannot serve this design (a `tool:` row). Listing the registers
+Open: the rtl check, which cannot serve this design (a `tool:` row for each configuration). Listing the registers
 that synthesis moves under `[[retimed]]`, as the check asks, clears the small cases and every cut
 of the core that was tried, but not the core or the whole block (runs: The rtl check on small
-cases). The design is flat, so no script joins timing across a hierarchy. The
+cases). On the ECO, one data pin at 320.6 ps against Liberty's 320 ps at SS, on a wire that its
+route from the guides laid with 6% more resistance than the frozen route, and the shift mode's
+launches of `scan_en` against the other clock, which the limits can't bound (Known weaknesses). The design is flat, so no script joins timing across a hierarchy. The
 constraints set no limit on clock-path slew, so no own clock-slew check is needed; the kit's
 clock-pin slew falls to the sign-off command's clocks check, and Liberty's limits to its
 electrical check.
@@ -128,19 +133,21 @@ final database. `eco/che.patch` holds the changes, and `make eco-src` applies it
 frozen final database gate for gate as that synthesis made it (`eco/transplant.py`), adds the start
 hold, removes the gates that the new logic replaces, links the 15 new scan flops into their
 chains, places the new cells, puts delay cells at the root of the scan-enable tree until its hold
-in shift mode meets a 15 ps margin (`eco/stage.tcl`), routes the changed nets and streams out the
+in shift mode meets a 15 ps margin (`eco/stage.tcl`), routes the design again from its guides and streams out the
 GDS in the flow variant `eco`. `make eco-views` writes its hand-off views and power report into
 `build/eco/views`, by the frozen design's rules. `make eco-signoff` runs `signoff/che_eco.toml`,
 which holds the result to the frozen final database in its `[frozen]` table, the own checks on it
 and the views' read-back.
 
-On the placed database of the rebuild (runs: ECO of the register file's crossings), the edits gave
-62 new cells and removed 16, and sign-off's equiv, crossings, structure and gatesim checks passed
-against the synthesized patched RTL. On the global-route database the whole stage ran, added 62
-cells, removed 18 and left 91 nets to route again; its estimate of the worst `scan_en` hold was
-13.6 ps at FF, so the margin asks for one delay cell there. The function checks on the patched RTL pass: 12 bench runs, coverage,
-and mutants with 29 of 30 and 19 of 20 caught, the same two survivors as before. The ECO has not
-yet run on the final database, so no layout, timing or sign-off figure of it exists.
+On the frozen final database (runs: ECO on the final database) the stage removed 18 cells, added
+62 and one HB4 delay cell at the scan-enable root, which took the worst `scan_en` hold from
+14.2 ps to 54.5 ps on its estimate. Routing the 93 changed nets alone stopped on DRT-1231 at an
+untouched register, so the route ran again from the guides for the whole design
+(`CHE_ECO_ALL_WIRES`, now 1 by default): 2 h 9 min in the router, 0
+violations after iteration 8. Sign-off on the result passes 26 checks, frozen among them, and
+leaves rtl, electrical (one pin) and constrained open on their pending rows. The function checks
+on the patched RTL pass: 12 bench runs, coverage, and mutants with 29 of 30 and 19 of 20 caught,
+the same two survivors as before.
 
 ## Tools
 
@@ -216,12 +223,14 @@ synthesis that keeps the hierarchy.
 
 ## Known weaknesses
 
-- The frozen design, whose layout and views are the hand-off until the ECO has run on its final
-  database, can begin a waiting symbol between a posted command and initialization, can lose two
-  events of one kind from STATUS, and is not timed on `scan_en` in any signed-off mode. The ECO
-  mends all three; it was tried on the rebuild's placed and global-route databases only (runs: ECO
-  of the register file's crossings). `make signoff` builds the ECO, its views and its sign-off, but
-  none of that has run yet.
+- The ECO's route from the guides laid `net13584` (about 120 um from `place13585`, a BUFx3 already at
+  SLVT, to `_149023_/A3`) with 5.61 kOhm against the frozen route's 5.28 kOhm, and the far pin's
+  slew at SS went from 298.4 ps to 320.6 ps, over Liberty's 320 ps. No threshold swap reaches it,
+  and a stronger driver has other pin shapes, so mending it means routing the design again (runs:
+  ECO on the final database). It stands in `signoff/pending`.
+- The frozen design, the layout that `make final` builds, can begin a waiting symbol between a
+  posted command and initialization, can lose two events of one kind from STATUS, and is not timed
+  on `scan_en` in any signed-off mode. The ECO mends all three.
 - The patched shift constraints cut the launch of `scan_en` against the other clock, since each
   register takes it against its own clock. Sign-off's constrained check reads those launches (665
   `pclk` and 14,445 `clk` endpoints) as crossings without a bound, and the limits allow no bound
@@ -267,8 +276,9 @@ synthesis that keeps the hierarchy.
   +8.0 ps.
 - The detailed router can't route a few changed nets around the wires that it keeps: on the
   swapped second route it went over the whole die again, with the kept wires in the way of its pin
-  access, and stopped on a pin of an untouched register with no access point (DRT-1231). Every
-  repair after a route therefore routes the whole design again, about 2 h each.
+  access, and stopped on a pin of an untouched register with no access point (DRT-1231). The
+  route of the ECO's 93 changed nets stopped the same way. Every repair after a route therefore
+  routes the whole design again, about 2 h each.
 - The resizer's own threshold swap crashes on a routed database, in the global router's callback,
   so the swap stage makes its swaps itself; and after them the timer's per-corner worst slack in the
   same session was stale, so the stage's figures come from a session of their own.
