@@ -256,7 +256,7 @@ index 87f6723..e68c64b 100644
    end
  
 diff --git a/tb/che_tb.sv b/tb/che_tb.sv
-index 015e253..5ecbe47 100644
+index 015e253..222b2a4 100644
 --- a/tb/che_tb.sv
 +++ b/tb/che_tb.sv
 @@ -35,6 +35,10 @@ module che_tb;
@@ -327,7 +327,7 @@ index 015e253..5ecbe47 100644
        if (segment_flags[FLAG_CONFIG_MID]) begin
          late_jobs++;
          fork
-@@ -1818,6 +1829,171 @@ module che_tb;
+@@ -1818,6 +1829,317 @@ module che_tb;
        finish_run();
      endtask
  
@@ -496,14 +496,161 @@ index 015e253..5ecbe47 100644
 +      end
 +    endtask
 +
++    // the start pin high in length consecutive clk cycles
++    static task start_run(input logic [127:0] entry, input int length);
++      set_timer(entry, 1'b1);
++      clk_cycles(length);
++      timer_idle();
++    endtask
++
++    static task clear_after(input int bit_index, input int wait_cycles, output longint done_cycle);
++      clk_cycles(wait_cycles);
++      reg_write(STATUS, 32'h1 << bit_index);
++      done_cycle = cycle;
++    endtask
++
++    // after: events of the run that came after the clear had completed
++    static task expect_run_event(input int bit_index, input string what, input int after);
++      logic [31:0] status;
++      $display("event run: %s, %0d after the clear completed", what, after);
++      if (after < 30)
++        error($sformatf("%s: only %0d events after the STATUS clear, too few to test it", what, after));
++      clk_cycles(200);
++      reg_read(STATUS, status);
++      if (!status[bit_index])
++        error($sformatf("%s: STATUS 0x%08h, bit %0d not set by the %0d events after its clear", what, status,
++                        bit_index, after));
++      if ((status & STICKY & ~(32'h1 << bit_index)) != 0)
++        error($sformatf("%s: STATUS 0x%08h has other sticky bits", what, status));
++      reg_write(STATUS, STICKY);
++      expect_reg(STATUS, STICKY, 32'h0, $sformatf("%s: sticky bits after write-1-to-clear", what));
++    endtask
++
++    // a start with tmr_n_prb = 0 in every cycle, start_rejected cleared after about a quarter of them
++    static task rejected_run(input int length, input int delay);
++      logic [127:0] entry;
++      longint first;
++      longint cleared;
++      string what;
++      entry = '0;
++      entry[5] = 1'b1;
++      entry[3:0] = 4'b0011;
++      entry[56:48] = 9'd8;
++      @(posedge pclk);
++      clk_cycles(delay);
++      first = cycle;
++      fork
++        start_run(entry, length);
++        clear_after(START_REJECTED, length / 4 + random_below(length / 8), cleared);
++      join
++      if (pilot_ready)
++        error("pilot_ready high after a run of rejected starts from idle");
++      what = $sformatf("%0d rejected starts from %0d clk cycles after a pclk edge", length, delay);
++      expect_run_event(START_REJECTED, what, int'(first + length - cleared));
++    endtask
++
++    // further starts while B waits, start_dropped cleared about halfway; with a negative delay the
++    // run starts with B itself in the cycle after A
++    static task dropped_run(input int length, input int delay);
++      longint first;
++      longint cleared;
++      string what;
++      if (delay >= 0) begin
++        @(posedge pclk);
++        clk_cycles(delay);
++      end
++      first = cycle;
++      fork
++        start_run(start_mem[1], length);
++        clear_after(START_DROPPED, length / 2 - random_below(length / 8), cleared);
++      join
++      if (delay >= 0)
++        what = $sformatf("%0d dropped starts from %0d clk cycles after a pclk edge", length, delay);
++      else
++        what = $sformatf("B, then %0d dropped starts", length - 1);
++      expect_run_event(START_DROPPED, what, int'(first + length - cleared));
++    endtask
++
++    // The bench offers length discarded pilots ahead of the segment's own, back to back from delay
++    // clk cycles after a pclk edge, and clears the bit when about half have been taken.
++    static task discarded_run(input int number, input bit earlier, input int delay);
++      logic [8:0] own_tag;
++      logic [8:0] tag;
++      int bit_index;
++      int length;
++      int clear_at;
++      int cleared;
++      longint first;
++      string kind;
++      string what;
++      load_segment("event_runs", number);
++      setup_segment();
++      length = 120 + random_below(201);
++      bit_index = earlier ? TAG_ERROR : PILOT_ERROR;
++      own_tag = {start_mem[0][15:11], start_mem[0][10:7]};
++      for (int i = pilot_count - 1; i >= 0; i--)
++        pilot_mem[i + length] = pilot_mem[i];
++      for (int i = 0; i < length; i++) begin
++        tag = earlier ? own_tag + 9'd256 + 9'(random_below(256)) : 9'(random32());
++        pilot_mem[i] = {tag[3:0], tag[8:4], earlier, random32(), random32(), random32()};
++      end
++      pilot_count += length;
++
++      // the symbol waits for its first pilot before the run begins
++      pulse_start(start_mem[0]);
++      clk_cycles(40);
++      @(posedge pclk);
++      clk_cycles(delay);
++      stream_begin(1'b1);
++      starts_issued = start_count;
++      first = cycle;
++
++      clear_at = length / 2 - 8 + random_below(16);
++      while (pilot_pos < clear_at)
++        @(posedge clk);
++      reg_write(STATUS, 32'h1 << bit_index);
++      cleared = pilot_pos;
++      while (pilot_pos < length)
++        @(posedge clk);
++      kind = earlier ? "an earlier tag" : "pilot_first 0";
++      what = $sformatf("%s: %0d pilots with %s from %0d clk cycles after a pclk edge, taken in %0d cycles",
++                       segment_name, length, kind, delay, cycle - first);
++      expect_run_event(bit_index, what, length - cleared);
++      stream_end();
++    endtask
++
++    static task event_runs();
++      // rejected starts from idle
++      for (int run = 0; run < 5; run++)
++        rejected_run(run == 0 ? 200 : 120 + random_below(201), run);
++      expect_reg(STATUS, 32'h1, 32'h0, "STATUS busy after runs of rejected starts from idle");
++      expect_idle_ready = 1'b1;
++
++      // A holds the front end without pilots and B waits, so every further start is dropped
++      load_segment("event_runs", 0);
++      setup_segment();
++      pulse_start(start_mem[0]);
++      dropped_run(121 + random_below(201), -1);
++      for (int run = 0; run < 5; run++)
++        dropped_run(120 + random_below(201), run);
++      stream_begin(1'b1);
++      starts_issued = start_count;
++      stream_end();
++
++      // pilot errors, then tag errors, while a symbol waits for its first pilot
++      for (int s = 1; s <= 10; s++)
++        discarded_run(s, s > 5, (s - 1) % 5);
++    endtask
++
    endclass
  
  
-@@ -1930,8 +2106,13 @@ module che_tb;
+@@ -1930,8 +2252,14 @@ module che_tb;
          watchdog_ns = 4.0e5;
          Bench::bring_up();
          Bench::play_case("starts");
 +        Bench::event_pairs();
++        Bench::event_runs();
          Bench::finish_run();
        end
 +      "held_start": begin

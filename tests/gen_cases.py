@@ -1038,6 +1038,26 @@ def event_pairs():
     return case
 
 
+def event_runs():
+    case = Case("event_runs", 1212, "Runs of events of one kind in consecutive clk cycles, with the STATUS bit"
+                " cleared in the middle of each run")
+    link = Link(12001, interferer_db=0.0, snr_db=25.0)
+    seg = case.segment("init, tap set 0, CONFIG cov_k 4 track_kt 4; A and B started in consecutive cycles, A"
+                       " without pilots while runs of further starts are dropped, then both run",
+                       init=True, taps=tap_table(47), taps_range=(0, 63), config=(4, 4, 0))
+    seg.symbol(case.symbol(0b0011, 1, 40, 4), link)
+    seg.symbol(case.symbol(0b0001, 0, 48, 3), link)
+
+    # pilot and tag error runs
+    for kind in ("pilot_first 0", "pilot_first 1 and an earlier tag"):
+        for i in range(5):
+            seg = case.segment("a symbol's own pilots, which the bench offers after a run of pilots with %s"
+                               " while the symbol waits for its first pilot" % kind)
+            mask, groups = ((0b0011, 0), (0b1111, 1), (0b0101, 1), (0b0001, 0), (0b0011, 1))[i]
+            seg.symbol(case.symbol(mask, groups, 16 * i + 3, 2 + i % 3), link)
+    return case
+
+
 def power_up():
     case = Case("power_up", 909, "Traffic after a power-up and after a second reset pair, in the run's reset order")
     link = Link(9001, interferer_db=0.0, snr_db=25.0)
@@ -1057,7 +1077,7 @@ def power_up():
 
 def main():
     for build in (workload, masks, errors, stalls, resets, idle, tracker, starts, power_up, held_start,
-                  event_pairs):
+                  event_pairs, event_runs):
         case = build()
         case.write()
         sizes = sum(f.stat().st_size for f in (CASES / case.name).rglob("*"))
