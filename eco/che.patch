@@ -181,7 +181,7 @@ index 0cd142e..05d0a5e 100644
    // Counter snapshots. The mirror keeps its value through an APB reset, which the core side answers
    // by sending a snapshot again, and reads 0 after a core reset.
 diff --git a/rtl/che_regfile_clk.sv b/rtl/che_regfile_clk.sv
-index 87f6723..e68c64b 100644
+index 87f6723..35bb6f2 100644
 --- a/rtl/che_regfile_clk.sv
 +++ b/rtl/che_regfile_clk.sv
 @@ -41,6 +41,8 @@ module che_regfile_clk (
@@ -223,10 +223,10 @@ index 87f6723..e68c64b 100644
 +  assign start_hold = running_q || queue_busy_s;
  
 -  // events, taken on their rising edge
-+  // Events are taken on their rising edge. A toggle stays put until the APB side has seen it, and
++  // Each cycle with an event line high is one event, since the core raises a line in consecutive
++  // cycles for events in consecutive cycles. A toggle stays put until the APB side has seen it, and
 +  // an event that comes meanwhile waits and is sent next; events of one kind then merge into one.
    logic [3:0] events_q;
-+  logic [3:0] event_rise;
 +  logic [3:0] event_seen_s;
 +  logic [3:0] event_waiting_q;
 +  logic [3:0] event_send;
@@ -237,12 +237,11 @@ index 87f6723..e68c64b 100644
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -195,11 +210,16 @@ module che_regfile_clk (
+@@ -195,11 +210,15 @@ module che_regfile_clk (
      end
    end
  
-+  assign event_rise = events & ~events_q;
-+  assign event_send = (event_rise | event_waiting_q) & ~(event_toggle ^ event_seen_s);
++  assign event_send = (events_q | event_waiting_q) & ~(event_toggle ^ event_seen_s);
 +
    always_ff @(posedge clk) begin
      if (apb_reset) begin
@@ -251,7 +250,7 @@ index 87f6723..e68c64b 100644
      end else if (!rst) begin
 -      event_toggle <= event_toggle ^ (events & ~events_q);
 +      event_toggle <= event_toggle ^ event_send;
-+      event_waiting_q <= (event_waiting_q | event_rise) & ~event_send;
++      event_waiting_q <= (event_waiting_q | events_q) & ~event_send;
      end
    end
  
