@@ -31,6 +31,11 @@ export CHE_ECO_SCAN_ENABLE_CELL = HB4xp67_ASAP7_75t_L
 export CHE_ECO_SCAN_ENABLE_MARGIN = 15
 export CHE_ECO_SCAN_ENABLE_MAX = 8
 
+# Pins over this slew at the slow corner on the final extraction, in ps, get a larger driver
+# (eco/slew.tcl). The bound lies 30 ps below Liberty's 320 ps limit, since a route from the guides
+# has raised a pin's slew at sign-off's SS by 22 ps over the final route.
+export CHE_ECO_SLEW_BOUND = 290
+
 CHE_ORFS_ECO = $(CHE_ORFS_LATE) FLOW_VARIANT=eco
 
 .PHONY: eco-src eco-synth eco eco-final eco-signoff
@@ -64,7 +69,7 @@ $(ECO_TRANSPLANT): $(ECO_SYNTH) eco/transplant.py
 		--registers $(ECO_REGISTERS) --renamed $(ECO_RENAMED) --out $@
 
 $(CHE_STAMPS)/eco.sha: FORCE
-	$(call che_stamp,eco/eco.mk eco/stage.tcl eco/edits.tcl eco/scan_enable.tcl flow/route_drt.tcl)
+	$(call che_stamp,eco/eco.mk eco/stage.tcl eco/edits.tcl eco/scan_enable.tcl eco/slew.tcl flow/route_drt.tcl)
 
 # Edits and placement on a copy of the final database, then the route of the changed nets, fill
 $(ECO_ROUTED): $(FINAL_ODB) $(ECO_TRANSPLANT) $(CHE_STAMPS)/eco.sha

@@ -364,7 +364,8 @@ proc che_eco_start_hold {gate pin running synchronized} {
   che_eco_connect $inst $pin [che_eco_gate_net eco_start_hold]
 }
 
-# The detailed placer moves the new cells alone: every other instance is locked while it runs.
+# The detailed placer moves the new and resized cells alone: every other instance is locked while
+# it runs.
 proc che_eco_legalize {} {
   set fixed {}
   foreach inst [$::che_eco_block getInsts] {
@@ -373,7 +374,7 @@ proc che_eco_legalize {} {
     }
   }
   set new [dict create]
-  foreach inst $::che_eco_new_cells {
+  foreach inst [concat $::che_eco_new_cells $::che_eco_resized] {
     dict set new $inst 1
   }
   set locked {}
@@ -392,7 +393,7 @@ proc che_eco_legalize {} {
 # Nets whose pins the edits changed lose their wires, so that the router takes them again.
 proc che_eco_touched_nets {} {
   set nets [dict create]
-  foreach inst $::che_eco_new_cells {
+  foreach inst [concat $::che_eco_new_cells $::che_eco_resized] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {

@@ -1,6 +1,7 @@
 # ECO on the frozen design's final database: the edits of eco/edits.tcl, the logic that
-# eco/transplant.py took from the synthesized patched RTL, and delay cells at the root of the
-# scan-enable tree for its hold in shift mode. Wires of the nets that change are removed, and
+# eco/transplant.py took from the synthesized patched RTL, delay cells at the root of the
+# scan-enable tree for its hold in shift mode, and larger drivers for the pins close to the slew
+# limit (eco/slew.tcl). Wires of the nets that change are removed, and
 # flow/route_drt.tcl routes them again. CHE_ECO_START.odb in, 5_2_eco.odb out.
 #
 # The session times the patched shift mode alone: its constraints are the design's SDC here, and
@@ -9,6 +10,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(CHE_ECO_START).odb $::env(CHE_ECO_START)_shift.sdc
 source [file join [file dirname [info script]] edits.tcl]
 source [file join [file dirname [info script]] scan_enable.tcl]
+source [file join [file dirname [info script]] slew.tcl]
 foreach corner $::env(CORNERS) {
   log_cmd read_spef -corner $corner $::env(CHE_ECO_START_SPEF)
 }
@@ -16,6 +18,9 @@ set_propagated_clock [all_clocks]
 
 log_cmd remove_fillers
 log_cmd global_route -start_incremental
+
+# Drivers of the pins close to the slew limit, judged before the edits change any net
+che_eco_slew_margin $::env(CHE_ECO_SLEW_BOUND)
 
 # Logic
 source $::env(CHE_ECO_TRANSPLANT)
