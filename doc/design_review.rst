@@ -191,3 +191,12 @@ constraints. The ECO of the laid-out block mends them.
        at the root of its tree give its hold a margin (ECO).
      - Sign-off of the ECO in both modes (``signoff/che_eco.toml``): ``scan_en`` hold +100.2 ps at
        FF in shift. The cut launches against the other clock stand open in the pending list.
+   * - L4
+     - A run of events of one kind in consecutive cycles holds the core's event line high, and the
+       register file took only the line's rising edge as an event. When software cleared the STATUS
+       bit during the run, no later event of the run set it again.
+     - serious
+     - Each cycle with an event line high is one event, which waits for the acknowledge and merges
+       with later ones (ECO).
+     - Bench run ``starts``, runs of 120 to 320 rejected starts, dropped starts, pilot errors and
+       tag errors with the bit cleared in the middle of each run.

@@ -578,10 +578,13 @@ from the committed files; they are not a release, and the rtl check keeps the bl
 signed off. A rebuild of every stage from a clean clone gave the same final database and the same
 sign-off figures (runs: Rebuild from a clean clone).
 
-The hand-off after it is the frozen layout with the ECO of the register file's crossings (runs: ECO
-on the final database). ``make eco-views`` writes its views into ``build/eco/views/`` by the same
+The hand-off after it is the frozen layout with the ECO of the register file's crossings, as run
+at b37d9d4 (runs: ECO on the final database). ``make eco-views`` writes its views into ``build/eco/views/`` by the same
 rules, with the patched constraints, so its ``che_shift.sdc`` times ``scan_en``. Its sign-off ended
 SIGNOFF OPEN with rtl, one data pin at 320.6 ps against the Liberty's 320 ps slew at SS, and the
 shift mode's cut launches of ``scan_en`` against the other clock open. Setup is met by 5.6 ps at
 SS, hold by 4.9 ps at FF, and ``scan_en`` in shift has at least 100.2 ps of hold at FF and 4.1 ns
-of setup at SS against its 0 to 5 ns budget.
+of setup at SS against its 0 to 5 ns budget. That layout can still lose from STATUS the events of a
+run in consecutive cycles when software clears the bit during the run. The present patch mends it
+and the ECO stage now sizes up the drivers of pins close to the slew limit, but the ECO has not yet
+been laid out with them, so no views of it exist.

@@ -722,6 +722,8 @@ cross as levels. Configuration, indirect commands, events and counter snapshots 
 with the data held still until the receiver has seen the toggle, which the receiver's
 acknowledge tells the sender. An event that comes before the last one of its kind has been
 acknowledged waits and is sent next, so events of one kind can merge but are never lost. Each
+cycle in which the core raises an event line is one event, so a run of events in consecutive
+cycles keeps setting its STATUS bit after software clears it. Each
 crossing path is
 bounded to one core period (1017.25 ps) with the clock latency left out, and has no hold check,
 since the two clocks have no phase relation.

@@ -398,3 +398,13 @@ Synthesis rows are timed with ideal clocks and no wires. Area is standard cells 
      - 0
      - 0 router violations after iteration 8; sign-off drc clean, lvs clean; 1 pin over the slew limit at SS
      - 21,461 (15,331 cells, 6,131 macros)
+   * - `Events in runs across a STATUS clear <2026-12-29-event-runs.rst>`_ (no layout figure)
+     - the commits that add this record
+     - patched RTL with function checks (12 bench runs, 29 of 30 and 19 of 20 mutants, coverage, four-state reset check); synthesis of the patch and its transplant (19 registers, 44 gates); the stage's slew step tried on the rebuild's placed database
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -9,8 +9,8 @@ on its own 200 MHz clock, and full scan.
 
 ![che after the ECO, final database with fill](doc/layout.png)
 
-The block is **not signed off**. The hand-off is the frozen layout with the ECO of `eco/` (section
-ECO), and its whole sign-off run gives **SIGNOFF OPEN** with three items open in
+The block is **not signed off**. The hand-off is the frozen layout with the ECO of `eco/` as run
+at b37d9d4 (section ECO), and its whole sign-off run gives **SIGNOFF OPEN** with three items open in
 `signoff/pending`: the rtl check (a `tool:` row), one data pin 0.6 ps over the slew limit at SS,
 and the shift mode's cut launches of `scan_en` against the other clock, which the limits allow no
 bound that would hold the 5 ns input budget. Setup is met (+5.6 ps at SS), hold is met at every
@@ -23,6 +23,9 @@ mode. In the frozen design a waiting symbol can begin between a command and an i
 were both posted while the running one streamed, and two events of one kind a few cycles apart
 can both be lost from STATUS. The frozen RTL of `rtl/` stays as it is, so that `make` rebuilds the
 frozen final database, and its own sign-off gives SIGNOFF OPEN with only the rtl check open.
+The present patch also keeps the events of a run in consecutive cycles across a STATUS clear, which
+the layout of b37d9d4 can lose, and the ECO stage sizes up the drivers of pins close to the slew
+limit. The ECO has not yet been laid out with them (section ECO).
 
 The frozen design's figures come from the run of 29e4dd3 (runs: Last repair with clock and far-load
 edits), on which the default flow ends. Its last repair puts a repeater on the long clock wire behind the
@@ -125,21 +128,22 @@ final database. `eco/che.patch` holds the changes, and `make eco-src` applies it
 | change | files |
 | --- | --- |
 | a waiting start is also held while a command or initialization is posted or on its way on the APB side (`queue_busy`, synchronized to `clk`) | `rtl/che_regfile_apb.sv`, `rtl/che_regfile_clk.sv`, `rtl/che_regfile.sv`, `rtl/che.sv` |
-| each event toggle stays put until the APB side has seen it, and an event that comes meanwhile waits and is sent next | `rtl/che_regfile_apb.sv`, `rtl/che_regfile_clk.sv`, `rtl/che_regfile.sv` |
+| each cycle with an event line high is one event; each event toggle stays put until the APB side has seen it, and an event that comes meanwhile waits and is sent next | `rtl/che_regfile_apb.sv`, `rtl/che_regfile_clk.sv`, `rtl/che_regfile.sv` |
 | shift mode times `scan_en` against `clk` and `pclk`, each at its own registers, within the 0 to 5 ns budget | `constraints/che_shift.sdc`, `constraints/che_timing.tcl` |
-| the run `held_start` and an event-pair sweep in the run `starts`, which fail on the frozen RTL and pass on the patched one | `tb/che_tb.sv`, `design.json`; their cases from `tests/gen_cases.py` |
+| the run `held_start` and an event-pair sweep in the run `starts`, which fail on the frozen RTL and pass on the patched one; runs of events across a STATUS clear in the run `starts`, which fail on the patch of b37d9d4 and pass on the present one | `tb/che_tb.sv`, `design.json`; their cases from `tests/gen_cases.py` |
 
 `make eco-final` synthesizes the copy as the flow does, builds the new registers' logic in the
 frozen final database gate for gate as that synthesis made it (`eco/transplant.py`), adds the start
 hold, removes the gates that the new logic replaces, links the 15 new scan flops into their
 chains, places the new cells, puts delay cells at the root of the scan-enable tree until its hold
-in shift mode meets a 15 ps margin (`eco/stage.tcl`), routes the design again from its guides and streams out the
+in shift mode meets a 15 ps margin (`eco/stage.tcl`), sizes up in place the driver of every signal
+net with a pin over 290 ps at SS on the final extraction (`eco/slew.tcl`), routes the design again from its guides and streams out the
 GDS in the flow variant `eco`. `make eco-views` writes its hand-off views and power report into
 `build/eco/views`, by the frozen design's rules. `make eco-signoff` runs `signoff/che_eco.toml`,
 which holds the result to the frozen final database in its `[frozen]` table, the own checks on it
 and the views' read-back.
 
-On the frozen final database (runs: ECO on the final database) the stage removed 18 cells, added
+At b37d9d4, on the frozen final database (runs: ECO on the final database), the stage removed 18 cells, added
 62 and one HB4 delay cell at the scan-enable root, which took the worst `scan_en` hold from
 14.2 ps to 54.5 ps on its estimate. Routing the 93 changed nets alone stopped on DRT-1231 at an
 untouched register, so the route ran again from the guides for the whole design
@@ -148,6 +152,13 @@ violations after iteration 8. Sign-off on the result passes 26 checks, frozen am
 leaves rtl, electrical (one pin) and constrained open on their pending rows. The function checks
 on the patched RTL pass: 12 bench runs, coverage, and mutants with 29 of 30 and 19 of 20 caught,
 the same two survivors as before.
+
+The present patch and stage have not been laid out (runs: Events in runs across a STATUS clear).
+The patched RTL passes the function checks as above, with the same two survivors, and the
+four-state reset check. Its synthesis gives the stage 19 registers and 44 gates, two fewer than
+the patch of b37d9d4. The ECO needs the frozen final database, whose rebuild takes about
+6 h 40 min to the GDS on this machine, then about 2 h 40 min for the stage, the route from the
+guides and the final stage, and the sign-off.
 
 ## Tools
 
@@ -227,7 +238,19 @@ synthesis that keeps the hierarchy.
   SLVT, to `_149023_/A3`) with 5.61 kOhm against the frozen route's 5.28 kOhm, and the far pin's
   slew at SS went from 298.4 ps to 320.6 ps, over Liberty's 320 ps. No threshold swap reaches it,
   and a stronger driver has other pin shapes, so mending it means routing the design again (runs:
-  ECO on the final database). It stands in `signoff/pending`.
+  ECO on the final database). It stands in `signoff/pending`. The ECO stage now gives that driver
+  and any other of a pin over 290 ps at SS a larger size before the route, which has not been run.
+- The layout of b37d9d4 loses from STATUS the events of a run in consecutive cycles (rejected or
+  dropped starts, pilots discarded with `pilot_error` or `tag_error`) when software clears the bit
+  during the run. The present patch mends it and has not been laid out.
+- The runs of events across a STATUS clear have limits of their own. The discarded pilots come
+  with `pilot_valid` high in every cycle, but the port takes 8 to 12% fewer pilots than cycles, so
+  a design that only missed events in strictly consecutive cycles could pass the two pilot kinds;
+  the two start kinds are strictly one per cycle. The clear in the middle of a run is not read
+  back during the run, since that read would race the events, so a design that ignored the clear
+  during a run would pass. The run `starts` has a fixed seed, so CI always tries the same lengths
+  and clear points, and the `pclk` phase moves only over 0 to 4 `clk` cycles. Later tags, which
+  abort a symbol, are not part of these runs.
 - The frozen design, the layout that `make final` builds, can begin a waiting symbol between a
   posted command and initialization, can lose two events of one kind from STATUS, and is not timed
   on `scan_en` in any signed-off mode. The ECO mends all three.
