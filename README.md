@@ -240,9 +240,10 @@ synthesis that keeps the hierarchy.
   and a stronger driver has other pin shapes, so mending it means routing the design again (runs:
   ECO on the final database). It stands in `signoff/pending`. The ECO stage now gives that driver
   and any other of a pin over 290 ps at SS a larger size before the route, which has not been run.
-- The layout of b37d9d4 loses from STATUS the events of a run in consecutive cycles (rejected or
-  dropped starts, pilots discarded with `pilot_error` or `tag_error`) when software clears the bit
-  during the run. The present patch mends it and has not been laid out.
+- The patch of b37d9d4, whose synthesis the equiv check holds the hand-off layout to, loses from
+  STATUS the events of a run in consecutive cycles (rejected or dropped starts, pilots discarded
+  with `pilot_error` or `tag_error`) when software clears the bit during the run. The bench shows it
+  on that patch's RTL. The present patch mends it and has not been laid out.
 - The runs of events across a STATUS clear have limits of their own. The discarded pilots come
   with `pilot_valid` high in every cycle, but the port takes 8 to 12% fewer pilots than cycles, so
   a design that only missed events in strictly consecutive cycles could pass the two pilot kinds;
