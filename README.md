@@ -183,7 +183,8 @@ clone with an empty HOME it took 19 min 36 s on a0aa50c and 20 min 16 s on 802e2
 report in the functional mode, and a shorter CI). With the ECO's checks it passed on 0d70f74 in
 33 min 40 s and on 5b9bd8c in 36 min 50 s, on a machine whose other cores ran the detailed router of
 a rebuild, so these figures are not the time of CI alone (runs: ECO of the register file's
-crossings). On 8fe70b6, with the machine otherwise idle, it passed in 19 min 24 s.
+crossings). On 8fe70b6, with the machine otherwise idle, it passed in 19 min 24 s. On 8b30aa3 it passed in
+57 min 3 s, beside the detailed router of a rebuild.
 
 ## Layout of the repository
 
