@@ -240,7 +240,8 @@ value and keep their contents through the APB reset.
    * - 0x004
      - CTRL
      - RW
-     - 0: ``enable`` (0); 1: ``init``, write 1 to initialize the state memories, reads 1 until done
+     - 0: ``enable`` (0); 1: ``init``, write 1 to initialize the state memories, reads 1 until done;
+       a write of 1 while it reads 1 posts no second initialization
    * - 0x008
      - CONFIG
      - RW
