@@ -65,9 +65,9 @@ Liberty's limits to its electrical check.
 `make` builds the frozen design through the final stages into `build/`, then the ECO and the
 hand-off views of both. `make signoff` runs the whole sign-off of both, the own checks, the views
 with the power report and their read-back. Detailed routing runs on 10 threads and peaks at about
-41 GB, so the machine wants about 45 GB free. On this machine a run from scratch takes about
-6 h 40 min to the frozen GDS (table below), and the ECO with its sign-off about 2 h 40 min more
-(runs: ECO on the final database).
+41 GB, so the machine wants about 45 GB free. The rebuild from a clean clone took about 6 h 40 min
+to the frozen GDS (table below), and the ECO with its sign-off about 2 h 40 min more
+(runs: ECO on the final database). Both times depend on the machine.
 
 | stage | main scripts | settings | saved database | time |
 | --- | --- | --- | --- | --- |
@@ -141,7 +141,8 @@ The test command is `.ci/run`, which installs the Python packages and runs `make
   the floorplan check with its run on a wrong target.
 
 On a clean clone with an empty HOME it passed in 19 min 24 s at 8fe70b6 on an otherwise idle
-machine, and in 57 min 3 s at 8b30aa3 beside the detailed router of a rebuild.
+machine, in 57 min 3 s at 8b30aa3 beside the detailed router of a rebuild, and in 23 min 18 s at
+44cb672 beside the placement and clock tree of a rebuild on another machine.
 
 ## Repository
 
